@@ -1,0 +1,68 @@
+.. ===========================================================================
+.. design_review.rst : design review findings and their cover
+.. ===========================================================================
+
+==========================
+Chalkstone-XPIC design review
+==========================
+
+1. Method
+=========
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. Each finding below was shown by a concrete failing case. The plan was
+then fixed, and the block specification (Chalkstone-XPIC block
+specification) carries each fix. A second set of cases was read from the
+plan and the requirements without running anything, and each case was then
+checked against the specification and the RTL.
+
+2. Findings
+===========
+
+The table gives each finding, its severity, the fix and the test or run that
+covers it. Bench runs are named as the testbench names them (``test=NAME``).
+
+======  ========  ==============================================  ==============================================  ==========================================
+Id      Severity  Failing case                                    Fix                                             Cover
+======  ========  ==============================================  ==============================================  ==========================================
+DR-1    high      The accumulators hold L a H, so at L = 64 the   Estimate gain G = 2^17 / (L a) in the transport  ``test=dr1`` (L = 64 and 512, coupled
+                  inverse came out 45 times too small. L not a    stage; L a multiple of the code length N         channel, bit-exact, cross-polar bound);
+                  multiple of N left the codes non-orthogonal.                                                     model test of a known H
+DR-2    medium    A grid that runs on across a super-frame        The grid runs on across an agreeing             ``test=grid``
+                  boundary left that span unramped.               ``in_sosf``; a disagreeing one restarts it
+DR-3    medium    ERROR was answered with zero wait states.       OKAY with no wait state, ERROR in two cycles    bench protocol assertions; ``test=ahb``
+DR-4    high      A transfer right after ``hresetn`` met a slave  ``hresetn`` drives the fabric registers; a      ``test=resets``
+                  still held in reset; a commit during ``rst_n``  commit during ``rst_n`` gets ERROR
+                  got OKAY.
+DR-5    high      A commit copied as ``hresetn`` asserted mixed   Next-configuration register, ready after 4      ``test=handshake``
+                  two configurations and took effect a cycle      cycles, discarded by the synchronized fabric
+                  later.                                          reset
+DR-6    medium    A commit of a new P and R changed the step of   Each interval carries its own parameters        ``test=commit``
+                  an interval still in the buffer.
+DR-7    medium    A status clear waited for the next ``in_sosf``. The clear acts at the copy                    ``test=floor``
+DR-8    medium    The east region started at 68% density.         Interpolator in the north band; lane 0 beside   first placement record in runs/
+                                                                  the keep-out
+DR-9    low       The unit sizes did not add up to the total.     Sizes restated, inversion operands normalized   first synthesis record in runs/
+                                                                  to 16 bits
+DR-10   low       The outline was stated for the core.            The outline is the die; utilization excludes    floorplan check in CI
+                                                                  the keep-out
+======  ========  ==============================================  ==============================================  ==========================================
+
+3. Second review cases
+======================
+
+The cases below were found by reading the plan. Each held for the plan and
+was settled in the specification.
+
+======  ===================================================  ==================================================  ==========================
+Case    Failing case                                         Settlement                                          Cover
+======  ===================================================  ==================================================  ==========================
+C-1     The floor was compared after normalization, so a     The floor is a mantissa and exponent compared       model tests, ``test=floor``
+        weak channel (0.01 I) passed it.                     with ``|det H|^2`` of H itself
+C-2     A commit to a shorter P left the latency above 40    A commit that shortens P + L drains the buffer and  ``test=drain``
+        cycles for good.                                     restarts at the next ``in_sosf``
+C-3     A status clear also committed the shadow             ``COMMIT`` carries a CONFIG flag and a CLEAR mask   ``test=resets``
+        configuration.                                       apart
+C-4     The inverse of a held segment had several possible   The newest completed field before the segment's     ``test=grid``
+        values.                                              end, identity after ``rst_n``
+======  ===================================================  ==================================================  ==========================
