@@ -132,18 +132,22 @@ The inverse ``W = H^-1`` is formed as below. No multiplier is wider than
    (signed, 9 bits).
 6. Floor: the field is below the floor when ``Q = 0``, or when
    ``FLOOR_MANT != 0`` and (``X < FLOOR_EXP``, or ``X = FLOOR_EXP`` and
-   ``q < FLOOR_MANT``). The floor is ``(FLOOR_MANT / 2^15) * 2^FLOOR_EXP``,
-   and ``FLOOR_MANT = 0`` disables it for every non-zero determinant.
+   ``q < FLOOR_MANT``). The floor is ``(FLOOR_MANT / 2^15) * 2^FLOOR_EXP``
+   with bit 15 of ``FLOOR_MANT`` set (a floor of 0.1 is 0xCCCD with
+   exponent -4), and ``FLOOR_MANT = 0`` disables it for every non-zero
+   determinant.
 7. Reciprocal (``xpic_recip``): ``r0 = RECIP_TABLE[q[14:8]]``, where
    ``RECIP_TABLE[i] = min(65535, floor(2^31 / (32768 + 256 i + 128) + 1/2))``
    for i = 0 to 127. Then ``p = q r0`` (32 bits),
    ``d = floor((2^32 - p) / 2^17)`` (16 bits),
    ``r1 = min(65535, floor(r0 d / 2^14))``. ``r1 / 2^16`` approximates
-   ``2^15 / q``.
+   ``2^15 / q`` with an error between -6 and 0 LSB of ``2^31 / q``, since
+   both truncations round down.
 8. Scaled adjugate: ``adj = [[M22, sat(16, -M12)], [sat(16, -M21), M11]]``,
-   ``T_ij = adj_ij conj(Dn)`` (32 bits per part),
-   ``Tn_ij = floor(T_ij / 2^16)`` (16 bits), ``P_ij = Tn_ij r1`` (32 bits,
-   r1 taken as unsigned).
+   ``T_ij = adj_ij conj(Dn)`` (33 bits per part),
+   ``Tn_ij = sat(16, floor(T_ij / 2^16))``, ``P_ij = Tn_ij r1`` (32 bits,
+   r1 taken as unsigned). The saturation acts only when an adjugate term and
+   ``Dn`` are both near ``-32768 - 32768j``.
 9. Scale: ``z = 24 - u - v - w``. For ``z > 0``, ``W_ij = sat(14, rhu(P_ij, z))``;
    for ``z <= 0``, ``W_ij = sat(14, P_ij * 2^-z)``.
 
@@ -182,7 +186,8 @@ The configuration gives the first-field offset ``F``, the pilot period ``P``
 and the field length ``L`` in symbols. All are multiples of ``LANES``, so
 fields start and end on beat boundaries. The ranges are
 ``128 <= P <= 2048``, ``N <= L <= min(512, P/2)`` with ``L`` a multiple of
-``N``, and ``0 <= F < P``. Other values are not supported.
+``N``, and ``0 <= F < P``, and ``CODE_X`` differs from ``CODE_Y``. Other values are
+not supported.
 
 The grid is anchored at the ``in_sosf`` beat that starts it. Fields start at
 ``anchor + F + m P`` for m = 0, 1, ... and last ``L`` symbols. An ``in_sosf``
@@ -224,6 +229,7 @@ New configuration                            Action at the ``in_sosf`` beat
 ===========================================  ==============================================
 disabled                                     the beat and later beats are dropped; the
                                              current segment ends held; the buffer drains
+enabled, active one disabled                 the grid starts at this beat, which is accepted
 enabled, grid equal, ``in_sosf`` agrees      nothing changes but the field parameters
 enabled, ``P + L`` not shorter               the current segment ends held; the grid
                                              restarts at this beat, which is accepted
@@ -236,7 +242,8 @@ The grid is equal when ``F``, ``P``, ``L``, ``CODE_LOG2``, ``CODE_X`` and
 ``CODE_Y`` are all equal. The drain keeps the estimate-to-apply latency
 within its limit, because input and output both carry one beat a cycle and
 a backlog of ``(P + L) / LANES`` beats could not otherwise shrink. Each beat
-that is dropped while the active configuration is enabled sets ``GAP``.
+that is dropped while the active configuration is enabled, during the drain
+or while waiting for the ``in_sosf`` after it, sets ``GAP``.
 
 A waiting configuration is discarded, and ``DISCARD`` set, when the
 synchronized fabric reset arrives before it takes effect, because the

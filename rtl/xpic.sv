@@ -414,8 +414,8 @@ module xpic
   // =========================================================================
 
   logic [LANES-1:0]  apply_valid;
+  logic [LANES-1:0]  apply_sosf;
   logic [BEAT_W-1:0] apply_data;
-  logic [2:0]        sosf_delay;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_apply
     xpic_apply u_apply (
@@ -427,17 +427,9 @@ module xpic
       .coef      (lane_coef[lane*8*W_W +: 8*W_W]),
       .sym       (lane_data[lane*LANE_W +: LANE_W]),
       .valid_out (apply_valid[lane]),
+      .sosf_out  (apply_sosf[lane]),
       .sym_out   (apply_data[lane*LANE_W +: LANE_W])
     );
-  end
-
-  // Marker delay matching the apply pipeline
-  always_ff @(posedge clk or negedge compute_rst_n) begin
-    if (!compute_rst_n) begin
-      sosf_delay <= '0;
-    end else begin
-      sosf_delay <= {sosf_delay[1:0], lane_valid & lane_sosf};
-    end
   end
 
   always_ff @(posedge clk or negedge compute_rst_n) begin
@@ -446,7 +438,7 @@ module xpic
       out_sosf  <= 1'b0;
     end else begin
       out_valid <= apply_valid[0];
-      out_sosf  <= sosf_delay[2];
+      out_sosf  <= apply_sosf[0];
     end
   end
 

@@ -1,0 +1,303 @@
+# ===========================================================================
+# test_model.py : unit tests of the reference model
+# ===========================================================================
+
+import math
+import random
+import sys
+import unittest
+from fractions import Fraction
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+from xpic_channel import expected_H, make_stream, receive  # noqa: E402
+from xpic_model import (IDENTITY, LANES, Config, Xpic, apply_lane, invert,  # noqa: E402
+                        invert_detail, lane_terms, recip, step)
+
+AMPLITUDE = 1024
+COUPLED = [[1, 0.1], [0.1, 1]]
+
+
+def inverse(H):
+    det = H[0][0] * H[1][1] - H[0][1] * H[1][0]
+    return [[H[1][1] / det, -H[0][1] / det], [-H[1][0] / det, H[0][0] / det]]
+
+
+def as_parts(matrix, unit):
+    values = [complex(matrix[i][j]) * unit for i in range(2) for j in range(2)]
+    return [part for value in values for part in (value.real, value.imag)]
+
+
+def channel_acc(H):
+    return [round(part) for part in as_parts(H, 1 << 17)]
+
+
+def worst_error(w, H):
+    return max(abs(a - b) for a, b in zip(w, as_parts(inverse(H), 2048)))
+
+
+def run(stream, cfg):
+    block = Xpic()
+    block.commit(cfg)
+    for sosf, lanes in stream:
+        block.beat(sosf, lanes)
+    return block
+
+
+def flush(block):
+    block.commit(Config())
+    block.beat(True, [(0, 0, 0, 0)] * LANES)
+
+
+def pilot_config(field, period=1024, first=128, code_log2=4, code_y=1):
+    gain = Fraction(1 << 17, field * AMPLITUDE)
+    shift = 0
+    while gain < 0x8000:
+        gain *= 2
+        shift += 1
+    return Config(enable=1, first=first, period=period, field=field, code_log2=code_log2,
+                  code_x=0, code_y=code_y, gain_mant=round(gain), gain_shift=shift,
+                  step_recip=round((1 << 24) / period))
+
+
+# ---------------------------------------------------------------------------
+# Registers
+# ---------------------------------------------------------------------------
+
+class Registers(unittest.TestCase):
+
+    def test_reset_values(self):
+        self.assertEqual(Config().to_registers(),
+                         {0x008: 0, 0x00C: 0, 0x010: 0x800, 0x014: 0x20, 0x018: 0x00010005,
+                          0x01C: 0x00118000, 0x020: 0x2000, 0x024: 0})
+
+    def test_round_trip(self):
+        cfg = Config(enable=1, first=64, period=512, field=64, code_log2=4, code_x=3,
+                     code_y=5, gain_mant=0xABCD, gain_shift=13, step_recip=32768,
+                     floor_mant=0x8000, floor_exp=-3)
+        words = cfg.to_registers()
+        self.assertEqual(words[0x024], 0x00FD8000)
+        self.assertEqual(Config.from_registers(words), cfg)
+
+
+# ---------------------------------------------------------------------------
+# Inversion
+# ---------------------------------------------------------------------------
+
+class Inversion(unittest.TestCase):
+
+    def test_identity(self):
+        h, w, below = invert(channel_acc([[1, 0], [0, 1]]), 1, 0, 0, 0, IDENTITY)
+        self.assertFalse(below)
+        self.assertEqual(w, IDENTITY)
+
+        # identity channel through the stream
+        cfg = pilot_config(64, period=512)
+        stream = make_stream(cfg, [[1, 0], [0, 1]], 544, AMPLITUDE, seed=1)
+        block = run(stream, cfg)
+        self.assertEqual(len(block.fields), 4)
+        self.assertEqual(len(block.out), 416)
+        for field in block.fields:
+            self.assertEqual(field["w_eff"], IDENTITY)
+        for (lanes, _), (_, sent) in zip(block.out, stream):
+            self.assertEqual(lanes, sent)
+
+    def test_known_channel(self):
+        H = [[1, 0.05 + 0.1j], [0.1, 0.9]]
+        _, w, below = invert(channel_acc(H), 1, 0, 0, 0, IDENTITY)
+        error = worst_error(w, H)
+        print(f"\nknown channel: worst W error {error:.2f} LSB")
+        self.assertFalse(below)
+        self.assertLessEqual(error, 2)
+
+    def test_recip_bound(self):
+        # Both truncations and the Newton residual pull r1 down, by less than
+        # r0 / 2^14 + 1 + 1 LSB, so the error lies in (-6, 0].
+        worst = 0
+        for q in range(32768, 65536):
+            error = recip(q) - Fraction(1 << 31, q)
+            self.assertTrue(-6 < error <= 0, q)
+            worst = min(worst, error)
+        print(f"\nrecip: worst error {float(worst):.2f} LSB")
+
+    @unittest.expectedFailure
+    def test_recip_two_lsb(self):
+        for q in range(32768, 65536):
+            self.assertLessEqual(abs(recip(q) - Fraction(1 << 31, q)), 2, q)
+
+
+# ---------------------------------------------------------------------------
+# Pilot estimate (DR-1)
+# ---------------------------------------------------------------------------
+
+class PilotEstimate(unittest.TestCase):
+
+    def check_fields(self, cfg, H, fields):
+        block = run(make_stream(cfg, H, (cfg.first + fields * cfg.period) // LANES,
+                                AMPLITUDE, seed=2), cfg)
+        self.assertEqual(len(block.fields), fields)
+        for field in block.fields:
+            self.assertEqual(field["h"], expected_H(cfg, H, AMPLITUDE))
+            self.assertLessEqual(worst_error(field["w_eff"], H), 2)
+        return block.fields[-1]["w_eff"]
+
+    def cross_polar_db(self, w, H):
+        # Uniform symbols are used because the leak is below one LSB, and the
+        # few points of a QPSK constellation would round it away.
+        rng = random.Random(3)
+        worst = -math.inf
+        for polarization in (0, 1):
+            power = [0, 0]
+            for _ in range(2000):
+                symbol = complex(rng.uniform(-AMPLITUDE, AMPLITUDE),
+                                 rng.uniform(-AMPLITUDE, AMPLITUDE))
+                sent = (symbol, 0) if polarization == 0 else (0, symbol)
+                out = apply_lane(w, receive(H, *sent))
+                power[0] += out[0] ** 2 + out[1] ** 2
+                power[1] += out[2] ** 2 + out[3] ** 2
+            worst = max(worst, 10 * math.log10(power[1 - polarization] / power[polarization]))
+        return worst
+
+    def test_long_fields(self):
+        # The bound adds the leak of a 2 LSB error in every W part, the rounding
+        # of the received symbols carried through W, and the output rounding.
+        rms = AMPLITUDE * math.sqrt(2 / 3)
+        row = abs(inverse(COUPLED)[1][0]) + abs(inverse(COUPLED)[1][1])
+        column = abs(COUPLED[0][1]) + abs(COUPLED[1][1])
+        leak = 2 * math.sqrt(2) * column / 2048 * rms + (row + 1) * math.sqrt(0.5)
+        bound = 20 * math.log10(leak / rms)
+        for field in (64, 512):
+            w = self.check_fields(pilot_config(field), COUPLED, 3)
+            residual = self.cross_polar_db(w, COUPLED)
+            print(f"\nL = {field}: cross-polar residual {residual:.1f} dB, bound {bound:.1f} dB")
+            self.assertLess(residual, bound)
+            self.assertLess(residual, -30)
+
+    def test_field_not_power_of_two(self):
+        cfg = pilot_config(48, period=512, code_log2=4, code_y=8)
+        self.assertTrue(cfg.supported())
+        self.assertFalse(pilot_config(48, period=512, code_log2=5, code_y=16).supported())
+        self.check_fields(cfg, COUPLED, 3)
+
+
+# ---------------------------------------------------------------------------
+# Determinant floor
+# ---------------------------------------------------------------------------
+
+class Floor(unittest.TestCase):
+
+    def below(self, level, floor_mant, floor_exp):
+        acc = channel_acc([[level, 0], [0, level]])
+        previous = [1, 2, 3, 4, 5, 6, 7, 8]
+        _, w, below = invert(acc, 1, 0, floor_mant, floor_exp, previous)
+        self.assertEqual(w == previous, below)
+        return below
+
+    def test_floor_tenth(self):
+        floor_mant, floor_exp = round(1.6 * 0x8000), -4
+        self.assertTrue(self.below(0.49, floor_mant, floor_exp))
+        self.assertTrue(self.below(0.51, floor_mant, floor_exp))
+        self.assertTrue(self.below(0.01, floor_mant, floor_exp))
+        self.assertFalse(self.below(1.0, floor_mant, floor_exp))
+
+    def test_floor_power_of_two(self):
+        for factor, expected, exponent in ((0.999, True, -4), (1.001, False, -3)):
+            level = (factor / 8) ** 0.25
+            acc = channel_acc([[level, 0], [0, level]])
+            self.assertEqual(invert_detail(acc, 1, 0, 0x8000, -3, IDENTITY)["X"], exponent)
+            self.assertEqual(self.below(level, 0x8000, -3), expected)
+
+    def test_zero_determinant(self):
+        self.assertTrue(self.below(0.0, 0, 0))
+        self.assertFalse(self.below(0.01, 0, 0))
+
+
+# ---------------------------------------------------------------------------
+# Ramp and apply
+# ---------------------------------------------------------------------------
+
+class RampApply(unittest.TestCase):
+
+    def test_ramp_reaches_far_end(self):
+        near = [2048, -100, 300, 0, -5, 7, 1900, 40]
+        far = [1800, 50, -200, 9, 0, -7, 2100, -40]
+        s = step(near, far, (1 << 24) // 512)
+        rho = [part << 24 for part in near]
+        self.assertEqual(lane_terms(rho, s, 0), near)
+        for _ in range(512 // LANES):
+            rho = [r + 4 * si for r, si in zip(rho, s)]
+        self.assertEqual(lane_terms(rho, s, 0), far)
+
+    def test_apply_rounding(self):
+        self.assertEqual(apply_lane(IDENTITY, (5, -7, 2047, -2048)), (5, -7, 2047, -2048))
+        half = [1024, 0, 0, 0, 0, 0, 1024, 0]
+        self.assertEqual(apply_lane(half, (3, 5, -3, -5)), (2, 2, -2, -2))
+        double = [4096, 0, 0, 0, 0, 0, 4096, 0]
+        self.assertEqual(apply_lane(double, (1500, -1500, 0, 1)), (2047, -2048, 0, 2))
+
+
+# ---------------------------------------------------------------------------
+# Grid and configuration switch
+# ---------------------------------------------------------------------------
+
+class Grid(unittest.TestCase):
+
+    def setUp(self):
+        self.cfg = pilot_config(64, period=512, first=64)
+        self.beats = self.cfg.period // LANES
+
+    def test_agreeing_sosf(self):
+        superframe = 2 * self.cfg.period
+        block = run(make_stream(self.cfg, COUPLED, 5 * superframe // LANES // 2, AMPLITUDE,
+                                seed=4, superframe=superframe), self.cfg)
+        flush(block)
+        self.assertEqual(block.sosf_beats, [0, 256, 512])
+        self.assertFalse(block.segments[0]["ramped"])
+        self.assertTrue(all(segment["ramped"] for segment in block.segments[1:-1]))
+        self.assertEqual(len(block.out), block.count)
+        self.assertEqual([b for b, (_, sosf) in enumerate(block.out) if sosf], block.sosf_beats)
+
+    def test_disagreeing_sosf(self):
+        cut = 250
+        first = make_stream(self.cfg, COUPLED, cut, AMPLITUDE, seed=5)
+        second = make_stream(self.cfg, [[0.9, 0.2j], [0.05, 1.1]], cut, AMPLITUDE, seed=6)
+        third = make_stream(self.cfg, [[1, 0], [0, 1]], 200, AMPLITUDE, seed=7)
+        stream = first[:100] + second[100:] + third
+        block = run(stream, self.cfg)
+
+        # held from the start of field 1 to the cut
+        held = [segment for segment in block.segments if segment["end_beat"] == cut - 1]
+        self.assertEqual(held, [{"end_beat": cut - 1, "ramped": False, "est_seq": 2,
+                                 "step_recip": 0}])
+        self.assertNotEqual(block.fields[0]["w_eff"], block.fields[1]["w_eff"])
+        start = 16 + self.beats
+        for b in range(start, cut):
+            expected = [apply_lane(block.fields[1]["w_eff"], lane) for lane in stream[b][1]]
+            self.assertEqual(block.out[b][0], expected)
+
+    def test_drain(self):
+        superframe = 2 * self.cfg.period
+        stream = make_stream(self.cfg, COUPLED, 3 * superframe // LANES, AMPLITUDE, seed=8,
+                             superframe=superframe)
+        shorter = pilot_config(32, period=256, first=64)
+        block = Xpic()
+        block.commit(self.cfg)
+        for b, (sosf, lanes) in enumerate(stream):
+            if b == superframe // LANES // 2:
+                block.commit(shorter)
+            block.beat(sosf, lanes)
+
+        # dropped from the second to the third super-frame start
+        drained = superframe // LANES
+        self.assertEqual(block.dropped, drained)
+        self.assertTrue(block.status["GAP"])
+        self.assertEqual(block.sosf_beats, [0, drained])
+        self.assertEqual(block.count, len(stream) - drained)
+        self.assertIn({"end_beat": drained - 1, "ramped": False, "est_seq": 2, "step_recip": 0},
+                      block.segments)
+        self.assertEqual(block.segments[-1]["step_recip"], shorter.step_recip)
+
+
+if __name__ == "__main__":
+    unittest.main()
