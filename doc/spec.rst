@@ -245,6 +245,18 @@ a backlog of ``(P + L) / LANES`` beats could not otherwise shrink. Each beat
 that is dropped while the active configuration is enabled, during the drain
 or while waiting for the ``in_sosf`` after it, sets ``GAP``.
 
+The drain ends at the first ``in_sosf`` that comes while the buffer is
+empty, that beat included. A switch that falls inside a drain is judged
+against the draining configuration by the same table. Software that needs
+the latency limit across two commits waits for ``PENDING`` to clear between
+them, because a second commit inside a drain can leave a backlog longer than
+the new configuration's ``P + L``.
+
+A commit captured at a ``clk`` edge can switch at the fourth edge after it
+at the earliest. A commit and a ready switch in one cycle switch the
+configuration that was waiting, and the new one waits. A fabric reset
+together with a switch discards the waiting configuration.
+
 A waiting configuration is discarded, and ``DISCARD`` set, when the
 synchronized fabric reset arrives before it takes effect, because the
 shadow data may have changed during the copy.
