@@ -30,8 +30,21 @@
     "files": ["tb/xpic_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=dr1",
+      "+test=grid",
+      "+test=resets +hclk_ns=12.47",
+      "+test=handshake +hclk_ns=12.47",
+      "+test=ahb",
+      "+test=commit",
+      "+test=drain",
+      "+test=floor",
+      "+test=arith",
+      "+test=testmode"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/xpic_model.py",

@@ -108,6 +108,10 @@ Offset      Name             Type  Reset         Fields
 Values in the H and W registers are sign-extended to 32 bits in their
 fields' upper bits where a field ends the register (H registers [31:20]).
 
+``INV_W`` bits 15:14 read zero and bits 31:30 repeat the sign of the
+imaginary part. Every accepted write to ``COMMIT`` runs the commit
+handshake, also with ``CONFIG`` and the clear mask at zero.
+
 ``STATUS`` bits:
 
 =====  ================  ======  ===========================================================
@@ -130,7 +134,23 @@ Bits 0 to 6 are read through two-stage synchronizers, so they follow the
 compute domain by two to three ``hclk`` cycles. ``irq`` is the OR of
 ``STATUS[3:0] & IRQ_EN[3:0]``, registered in ``hclk``.
 
-4. Requests that meet
+4. Handshake timing
+===================
+
+The times below count from the ``hclk`` edge that ends the data phase of the
+``COMMIT`` write, at 160 MHz and 80 MHz.
+
+==================================================  ====================================
+Event                                               Time
+==================================================  ====================================
+The copy is made in the compute domain              within 4 ``hclk`` cycles
+A configuration takes effect at an ``in_sosf``      not before 5 ``clk`` cycles; at every
+                                                    ``in_sosf`` from 20 ``clk`` cycles on
+``irq`` falls after a clear of every enabled bit    within 9 ``hclk`` cycles
+``COMMIT_BUSY`` clears                              within 12 ``hclk`` cycles
+==================================================  ====================================
+
+5. Requests that meet
 =====================
 
 The outcome of requests that reach one resource together is given below.

@@ -186,8 +186,14 @@ The configuration gives the first-field offset ``F``, the pilot period ``P``
 and the field length ``L`` in symbols. All are multiples of ``LANES``, so
 fields start and end on beat boundaries. The ranges are
 ``128 <= P <= 2048``, ``N <= L <= min(512, P/2)`` with ``L`` a multiple of
-``N``, and ``0 <= F < P``, and ``CODE_X`` differs from ``CODE_Y``. Other values are
-not supported.
+``N``, and ``0 <= F < P``, and ``CODE_X`` differs from ``CODE_Y``. Accepted
+``in_sosf`` beats must be at least 1,024 symbols apart, so that no more than
+four markers are in the buffer at once. Other values are not supported.
+
+Within one grid, fields complete ``P`` symbols apart. A restart can make the
+new grid's first field complete as soon as one beat after the old grid's
+last field, so the inversion takes a second field while the first is in
+flight and processes both in order.
 
 The grid is anchored at the ``in_sosf`` beat that starts it. Fields start at
 ``anchor + F + m P`` for m = 0, 1, ... and last ``L`` symbols. An ``in_sosf``

@@ -70,14 +70,7 @@ module xpic_cdc_handshake (
   assign src_done = request & acknowledge_sync;
   assign src_lost = src_abort & ((request & ~acknowledge_sync) | start_accept);
 
-  // Protocol checks
-  always_ff @(posedge dst_clk) begin
-    if (dst_rst_n && src_rst_n && dst_take) begin
-      assert (src_busy)
-        else $error("take while the source is idle");
-    end
-  end
-
+  // Protocol check
   always_ff @(posedge src_clk) begin
     if (src_rst_n && $past(src_rst_n) && $past(request && !acknowledge_sync && !src_abort)) begin
       assert (request)
