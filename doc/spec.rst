@@ -214,7 +214,9 @@ The accepted stream is divided into segments, each a run of whole beats.
   order, before the segment ends (the identity if no field has completed
   since ``rst_n``), with no ramp.
 
-Every accepted beat leaves exactly once and in order. A ramped segment
+Every accepted beat leaves exactly once and in order. After ``OVERRUN``
+(input outside the supported ranges) the output is not defined until
+``rst_n``. A ramped segment
 leaves only once ``W_eff(k+1)`` is known, and a held segment once its
 inverse is known. ``out_sosf`` is set on the beat that carried an accepted
 ``in_sosf``. The estimate gain and the floor of a field are those active at
