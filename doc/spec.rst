@@ -282,14 +282,19 @@ Stage                                          Cycles
 =============================================  ======
 Input register                                 1
 Lane-sum tree and last accumulation            2
-Estimate gain and transport                    2
-Inversion                                      17
-Step, lane offsets                             4
-Transport to the apply lanes                   1
+Capture and estimate gain                      4
+Inversion                                      14
+Step set-up and lane terms                     5
 Apply                                          3
 Output register                                1
-Total                                          31
+Total                                          30
 =============================================  ======
+
+The count starts at the sampling edge, so the output register's edge is the
+30th after it. A field that completes while the inversion is busy with the
+previous one (only the first field after a restart) waits for it, and no
+interval's far estimate is such a field. The remaining 10 cycles are the
+margin for timing fixes.
 
 4. Delay buffer
 ===============

@@ -97,21 +97,42 @@ module xpic_matinv
   // Sequencing
   // ==========================================================================
 
+  // A start that comes while a field is in flight waits in the capture
+  // registers. A grid restart can end a field one beat after the old grid's
+  // last, and later fields are far enough apart that one waiting field is enough.
   logic [LATENCY:1] stage;
   logic             busy;
   logic             below;
+  logic             waiting;
+  logic             free;
+  logic             launch;
+
+  // A waiting field begins in the last busy cycle of the one ahead, because
+  // that one reads its floor for the last time at the end of that cycle.
+  assign free   = !busy || stage[LATENCY-1];
+  assign launch = (start || waiting) && free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage <= '0;
-      busy  <= 1'b0;
+      stage   <= '0;
+      busy    <= 1'b0;
+      waiting <= 1'b0;
     end else begin
-      stage <= {stage[LATENCY-1:1], start};
-      busy  <= start || (busy && !stage[LATENCY-1]);
+      stage   <= {stage[LATENCY-1:1], launch};
+      busy    <= launch || (busy && !stage[LATENCY-1]);
+      waiting <= (start || waiting) && !free;
     end
   end
 
   assign done = stage[LATENCY];
+
+  // One waiting field at most
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start && waiting))
+        else $error("start while a field is waiting");
+    end
+  end
 
   // Register group clock gates
   logic capture_clk;
@@ -209,7 +230,7 @@ module xpic_matinv
   // Shared multipliers
   // ==========================================================================
 
-  // Fields are at least 32 cycles apart, so eight multipliers take every product of a field in
+  // One field is in the schedule at a time, so eight multipliers take every product of it in
   // turn. Operands are 16-bit values, signed or unsigned, so the 17th bit is only their extension.
   logic signed [MUL_W-1:0]   operand_a [8];
   logic signed [MUL_W-1:0]   operand_b [8];
@@ -217,6 +238,8 @@ module xpic_matinv
 
   logic [ACC_W-1:0]         capture_acc [8];
   logic [15:0]              capture_mant;
+  logic [ACC_W-LOW_W-1:0]   running_high [8];
+  logic [15:0]              running_mant;
   logic signed [15:0]       m [8];
   logic signed [15:0]       det_left [8];
   logic signed [15:0]       det_right [8];
@@ -235,8 +258,8 @@ module xpic_matinv
       operand_a[k] |= {MUL_W{stage[GAIN_LOW_CYCLE]}} & MUL_W'(capture_acc[k][LOW_W-1:0]);
       operand_b[k] |= {MUL_W{stage[GAIN_LOW_CYCLE]}} & MUL_W'(capture_mant);
 
-      operand_a[k] |= {MUL_W{stage[GAIN_HIGH_CYCLE]}} & MUL_W'($signed(capture_acc[k][ACC_W-1:LOW_W]));
-      operand_b[k] |= {MUL_W{stage[GAIN_HIGH_CYCLE]}} & MUL_W'(capture_mant);
+      operand_a[k] |= {MUL_W{stage[GAIN_HIGH_CYCLE]}} & MUL_W'($signed(running_high[k]));
+      operand_b[k] |= {MUL_W{stage[GAIN_HIGH_CYCLE]}} & MUL_W'(running_mant);
 
       operand_a[k] |= {MUL_W{stage[DET_CYCLE]}} & MUL_W'(det_left[k]);
       operand_b[k] |= {MUL_W{stage[DET_CYCLE]}} & MUL_W'(det_right[k]);
@@ -281,6 +304,22 @@ module xpic_matinv
     capture_floor_exp  <= floor_exp;
   end
 
+  // What the later steps read moves on with the first product, which frees the
+  // capture registers for a start while this field is in flight.
+  logic [4:0]        running_shift;
+  logic [15:0]       running_floor_mant;
+  logic signed [7:0] running_floor_exp;
+
+  always_ff @(posedge low_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      running_high[k] <= capture_acc[k][ACC_W-1:LOW_W];
+    end
+    running_mant       <= capture_mant;
+    running_shift      <= capture_shift;
+    running_floor_mant <= capture_floor_mant;
+    running_floor_exp  <= capture_floor_exp;
+  end
+
   // The accumulator is split into two 14-bit halves for the 16 x 16 multipliers
   logic [29:0]        gain_low [8];
   logic signed [29:0] gain_high [8];
@@ -303,7 +342,7 @@ module xpic_matinv
   logic signed [44:0]    gain_scaled [8];
   logic signed [H_W-1:0] h [8];
 
-  assign gain_unit = 32'd1 << capture_shift;
+  assign gain_unit = 32'd1 << running_shift;
 
   always_ff @(posedge pipe_clk) begin
     for (int k = 0; k < 8; k++) begin
@@ -313,7 +352,7 @@ module xpic_matinv
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      gain_scaled[k] = gain_sum[k] >>> capture_shift;
+      gain_scaled[k] = gain_sum[k] >>> running_shift;
     end
   end
 
@@ -579,10 +618,10 @@ module xpic_matinv
   logic              exponent_low;
   logic              mantissa_low;
 
-  assign floor_exponent = 9'(capture_floor_exp);
-  assign floor_on       = capture_floor_mant != 16'd0;
+  assign floor_exponent = 9'(running_floor_exp);
+  assign floor_on       = running_floor_mant != 16'd0;
   assign exponent_low   = exponent < floor_exponent;
-  assign mantissa_low   = exponent == floor_exponent && q < capture_floor_mant;
+  assign mantissa_low   = exponent == floor_exponent && q < running_floor_mant;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin

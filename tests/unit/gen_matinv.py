@@ -23,6 +23,10 @@ H_MAX = (1 << 19) - 1
 RESET_BEFORE = 1
 RESET_DURING = 2
 
+# Start spacings in cycles, inside one inversion and a pilot period or more
+CLOSE = [1, 2, 5, 16, 17, 18]
+FAR = [32, 33, 40]
+
 random.seed(SEED)
 coverage = Counter()
 
@@ -198,25 +202,27 @@ def note(detail, gain_shift):
     coverage[f"u_{detail['u']}"] += 1
 
 
-def add(acc, gain_mant, gain_shift, style, flags=0):
+def add(acc, gain_mant, gain_shift, style, flags=0, follow=0):
     global previous
     if flags & RESET_BEFORE:
         previous = list(IDENTITY)
     probe = invert_detail(acc, gain_mant, gain_shift, 0, 0, previous)
     floor_mant, floor_exp = pick_floor(probe, style)
     detail = invert_detail(acc, gain_mant, gain_shift, floor_mant, floor_exp, previous)
+    control = flags | follow << 4
     if flags & RESET_DURING:
         coverage["reset_during"] += 1
         previous = list(IDENTITY)
-        vectors.append((flags, acc, gain_mant, gain_shift, floor_mant, floor_exp,
+        vectors.append((control, acc, gain_mant, gain_shift, floor_mant, floor_exp,
                         [0] * 8, list(IDENTITY), 0))
-        return
+        return detail
     note(detail, gain_shift)
     if detail["below"]:
         coverage["held" if previous != IDENTITY else "held_identity"] += 1
     previous = detail["w_eff"]
-    vectors.append((flags, acc, gain_mant, gain_shift, floor_mant, floor_exp,
+    vectors.append((control, acc, gain_mant, gain_shift, floor_mant, floor_exp,
                     detail["h"], detail["w_eff"], int(detail["below"])))
+    return detail
 
 
 add([0] * 8, 1, 0, "off", RESET_BEFORE)
@@ -277,6 +283,55 @@ for _ in range(300):
 
 
 # ---------------------------------------------------------------------------
+# Back-to-back fields
+# ---------------------------------------------------------------------------
+
+def above():
+    return (*channel(random.uniform(0.3, 3.0)), random.choice(["off", "exp_below"]))
+
+
+def below():
+    if random.random() < 0.25:
+        return (*unity_gain([0] * 8), "off")
+    return (*channel(10 ** random.uniform(-3, 0.5)), "high")
+
+
+def close_pair(spacing, first, second):
+    before = list(previous)
+    leading = add(*first())
+    trailing = add(*second(), follow=spacing)
+    coverage[f"follow_{spacing}"] += 1
+    if trailing["below"] and not leading["below"] and leading["w_new"] != before:
+        coverage["follow_held_new"] += 1
+    if trailing["below"] and leading["below"]:
+        coverage["follow_held_both"] += 1
+
+
+for spacing in CLOSE:
+    for first in (above, below):
+        for second in (above, below):
+            for _ in range(3):
+                close_pair(spacing, first, second)
+
+# a close pair a pilot period after a field, then fields a period apart
+for spacing in CLOSE:
+    for far in FAR:
+        add(*random.choice([above, below])())
+        add(*random.choice([above, below])(), follow=far)
+        close_pair(spacing, random.choice([above, below]), random.choice([above, below]))
+        add(*random.choice([above, below])(), follow=far)
+        add(*random.choice([above, below])(), follow=random.choice(FAR))
+
+# reset while the second field of a pair waits, then a held field shows the identity
+for spacing in (1, 2, 5):
+    for _ in range(3):
+        add(*above())
+        add(*above(), RESET_DURING, follow=spacing)
+        coverage["follow_reset_during"] += 1
+        add(*below())
+
+
+# ---------------------------------------------------------------------------
 # Coverage
 # ---------------------------------------------------------------------------
 
@@ -285,7 +340,8 @@ required = ([f"gain_shift_{k}" for k in range(32)] + [f"table_{k}" for k in rang
             + ["below", "above", "zero_determinant", "z_positive", "z_not_positive",
                "z_below_minus_13", "tn_saturated", "adjugate_negation_saturated",
                "h_saturated", "w_saturated", "below_by_floor", "held", "held_identity",
-               "reset_during", "w_unsaturated"])
+               "reset_during", "w_unsaturated", "follow_held_new", "follow_held_both",
+               "follow_reset_during"] + [f"follow_{spacing}" for spacing in CLOSE])
 missing = [name for name in required if coverage[name] == 0]
 if missing:
     sys.exit(f"gen_matinv: no vector covers {', '.join(missing)}")
@@ -298,7 +354,9 @@ if missing:
 # One line of nine hexadecimal words per vector: flags, acc, GAIN_MANT, GAIN_SHIFT,
 # FLOOR_MANT, FLOOR_EXP, then the expected H, effective inverse and floor flag. Flag bit 0
 # resets the unit before the field, and flag bit 1 resets it while the field is in flight,
-# so that no result is expected. The vector count comes first and last, so a cut file fails.
+# so that no result is expected, nor one of an earlier field still in flight. Bits 4 and up,
+# when not zero, start the field that many cycles after the one before it. The vector
+# count comes first and last, so a cut file fails.
 def pack(values, width):
     word = 0
     for e, value in enumerate(values):
@@ -308,9 +366,9 @@ def pack(values, width):
 
 lines = ["// Generated by tests/unit/gen_matinv.py from the reference model. Do not edit.",
          f"{len(vectors):x}"]
-for flags, acc, gain_mant, gain_shift, floor_mant, floor_exp, h, w_eff, below in vectors:
+for control, acc, gain_mant, gain_shift, floor_mant, floor_exp, h, w_eff, floor_flag in vectors:
     lines.append(" ".join([
-        f"{flags:x}",
+        f"{control:x}",
         f"{pack(acc, 28):056x}",
         f"{gain_mant:04x}",
         f"{gain_shift:02x}",
@@ -318,7 +376,7 @@ for flags, acc, gain_mant, gain_shift, floor_mant, floor_exp, h, w_eff, below in
         f"{floor_exp & 0xFF:02x}",
         f"{pack(h, 20):040x}",
         f"{pack(w_eff, 14):028x}",
-        f"{below:x}",
+        f"{floor_flag:x}",
     ]))
 lines.append(f"{len(vectors):x}")
 TARGET.write_text("\n".join(lines) + "\n")
