@@ -45,7 +45,10 @@ Port               Dir     Width            Clock  Function
 =================  ======  ===============  =====  ==================================================
 
 There is no backpressure. ``out_valid`` is low while ``rst_n`` is low and
-for the cycles it takes the block to release the next beat. ``ahb_hreadyout``
+for the cycles it takes the block to release the next beat. ``out_data``
+holds its value while ``out_valid`` is low, except at the first ``clk`` edge
+after ``rst_n`` falls, when the output register takes the apply pipeline's
+last word. ``ahb_hreadyout``
 is high during reset.
 
 2. Bus protocol

@@ -266,6 +266,9 @@ module xpic_tb;
   int  late_missed     = 0;
   int  stale_beats     = 0;
 
+  // Test mode lanes that left with other data, per macro (LANES per beat of a word)
+  bit  stale_macro [3 * LANES];
+
   // Latest offset of the early outcome and earliest of the late one, per sweep kind
   int  early_last [3] = '{-1000000, -1000000, -1000000};
   int  late_first [3] = '{1000000, 1000000, 1000000};
@@ -488,7 +491,12 @@ module xpic_tb;
             window_last = cycle;
           end
         end
-        if (!matched && test_mode && expected[191:0] !== out_data) stale_beats++;
+        if (!matched && test_mode && expected[191:0] !== out_data) begin
+          stale_beats++;
+          for (int n = 0; n < LANES; n++)
+            if (expected[48*n +: 48] !== out_data[48*n +: 48])
+              stale_macro[LANES * (position[v] % 3) + n] = 1'b1;
+        end
         matched = 1'b1;
         position[v]++;
       end else begin
@@ -545,6 +553,20 @@ module xpic_tb;
       end
       if (!compare_broken && epoch >= 0 && epoch_variants[epoch] > 0) check_deadlines();
     end
+  end
+
+  // Output hold
+  // The output register takes the apply stage's last word at the first clk edge
+  // after rst_n falls. Otherwise out_data changes only with a valid beat.
+  int                rst_fall_cycle = 0;
+  logic [BEAT_W-1:0] held_data;
+
+  always @(negedge rst_n) rst_fall_cycle = cycle;
+
+  always @(negedge clk) begin
+    if (judge_compute && out_valid !== 1'b1 && cycle > rst_fall_cycle + 1 && out_data !== held_data)
+      fail($sformatf("out_data changed while out_valid was low:%s", lanes_text(out_data)));
+    held_data = out_data;
   end
 
   // =========================================================================
@@ -1048,6 +1070,9 @@ module xpic_tb;
     if (test_mode) begin
       $display("%0d beats left the disabled SRAMs with other data", stale_beats);
       if (stale_beats == 0) fail("every beat kept its data in test mode, so the SRAMs were not disabled");
+      else
+        for (int m = 0; m < 3 * LANES; m++)
+          if (!stale_macro[m]) fail($sformatf("SRAM macro %0d kept its data in test mode", m));
     end
     for (int k = 0; k < 2; k++)
       if (wanted_power[k] > 0.0 &&

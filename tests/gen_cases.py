@@ -608,13 +608,21 @@ def grid():
     scenario.send(symbols(cfg, 3, 1024, channel, rng, superframe=384))
 
     # Input with gaps, and in_sosf while in_valid is low
-    for sosf, lanes, tag in symbols(cfg, 2 * 96 + 20, 1024, channel, rng, superframe=384):
+    sent = 2 * 96 + 20
+    for sosf, lanes, tag in symbols(cfg, sent, 1024, channel, rng, superframe=384):
         scenario.beat(sosf, lanes, tag)
         if rng.random() < 0.3:
             scenario.idle(rng.randint(1, 3))
     scenario.settle()
     scenario.check_status()
     scenario.resume()
+
+    # A restart on the last beat of a field abandons that field, so the held span
+    # after it keeps the estimate of the field before. The new grid runs 1,024
+    # symbols before the next in_sosf.
+    field_end = (cfg.first + cfg.field) // LANES - 1 + 14 * cfg.period // LANES
+    scenario.send(symbols(cfg, field_end - sent, 1024, channel, rng, start=sent * LANES))
+    scenario.send(symbols(cfg, 2 * 128 + 8, 1024, channel, rng, superframe=2048))
 
     # Fields of one beat, the first one at the anchor and then one beat before the period ends
     for first in (124, 0):
@@ -1190,6 +1198,14 @@ def arith():
     scenario.check_status()
     scenario.check_snapshot()
     scenario.resume()
+
+    # A restart after 144 fields cuts a held segment, with the 8-bit estimate
+    # counts past half their range
+    position += 32 * len(levels) + 4
+    channel = fixed(levels[-1])
+    scenario.send(symbols(cfg, 9 * 32 + 2, 1024, channel, rng, start=position * 4))
+    assert 144 <= len(scenario.model.fields) < 256, "restart outside the estimate count window"
+    scenario.send(symbols(cfg, 2 * 32 + 8, 1024, channel, rng, superframe=8192))
     scenario.finish()
 
 
