@@ -1,0 +1,120 @@
+# ===========================================================================
+# Makefile : xpic block, built stage by stage
+# ===========================================================================
+
+DESIGN    := xpic
+BUILD     := build/$(DESIGN)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+
+SDC_FILES := sdc/xpic_func.sdc sdc/xpic_shift.sdc sdc/xpic_common.tcl sdc/xpic_crossings.tcl
+SETTINGS  := flow/settings.tcl tools/tools.mk
+
+.PHONY: all synth floorplan scan pdn place early check-floorplan check-floorplan-broken picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage's stamp holds the hashes of its inputs and is rewritten only when
+# one of them changes, so a stage is redone for new content, never for a
+# newer date alone
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(BUILD)/synth/inputs.sha256: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/units.awk tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD)/synth/xpic_synth.v: $(BUILD)/synth/inputs.sha256
+	$(SYNTH) flat $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1
+
+$(BUILD)/synth/units.rpt: $(BUILD)/synth/inputs.sha256
+	@mkdir -p $(@D)/units
+	$(SYNTH) units $(@D)/units $(RTL_FILES) > $(@D)/units/synth.log 2>&1
+	$(UNIT_COUNT) $(@D)/units/xpic_units.v > $@
+
+synth: $(BUILD)/synth/xpic_synth.v $(BUILD)/synth/units.rpt
+
+# ---------------------------------------------------------------------------
+# Floorplan, scan flops and power grid
+# ---------------------------------------------------------------------------
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/xpic_synth.v flow/floorplan.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN).def &: $(BUILD)/floorplan/inputs.sha256
+	$(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
+
+$(BUILD)/scan/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb flow/scan_swap.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(BUILD)/scan/$(DESIGN).odb $(BUILD)/scan/$(DESIGN).def &: $(BUILD)/scan/inputs.sha256
+	$(LAYOUT) flow/scan_swap.tcl > $(@D)/scan_swap.log 2>&1
+
+$(BUILD)/pdn/inputs.sha256: $(BUILD)/scan/$(DESIGN).odb flow/pdn.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(BUILD)/pdn/$(DESIGN).odb $(BUILD)/pdn/$(DESIGN).def &: $(BUILD)/pdn/inputs.sha256
+	$(LAYOUT) flow/pdn.tcl > $(@D)/pdn.log 2>&1
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+scan: $(BUILD)/scan/$(DESIGN).odb
+pdn: $(BUILD)/pdn/$(DESIGN).odb
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) $(SETTINGS) FORCE
+	$(stamp)
+
+$(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def &: $(BUILD)/place/inputs.sha256
+	$(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1
+
+place: $(BUILD)/place/$(DESIGN).odb
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+early: $(BUILD)/place/$(DESIGN).def
+	$(SIGNOFF) run signoff/xpic.toml --early $< --out build/signoff-early
+
+check-floorplan: $(BUILD)/pdn/$(DESIGN).def $(BUILD)/place/$(DESIGN).def
+	python3 scripts/check_floorplan.py --start --settings flow/settings.tcl $(BUILD)/pdn/$(DESIGN).def
+	python3 scripts/check_floorplan.py --chains --settings flow/settings.tcl $(BUILD)/place/$(DESIGN).def
+
+# The check must refuse a copy of the placed block with one macro turned R90
+# and in_valid moved to the east edge
+check-floorplan-broken: $(BUILD)/place/$(DESIGN).def
+	@mkdir -p $(BUILD)/check
+	width=$$(awk '/^DIEAREA/ {print $$7}' $<); \
+	sed -e '0,/RM_IHPSG13_1P_256x48_c2_bm_bist + FIXED/s/\(RM_IHPSG13_1P_256x48_c2_bm_bist + FIXED ( [0-9]* [0-9]* )\) [A-Z]* ;/\1 E ;/' \
+	    -e "/^ *- in_valid + NET/,/FIXED/s/FIXED ( [0-9]* /FIXED ( $$width /" $< > $(BUILD)/check/broken.def
+	! python3 scripts/check_floorplan.py --chains --settings flow/settings.tcl $(BUILD)/check/broken.def > $(BUILD)/check/broken.log 2>&1
+	grep -q 'orientation E' $(BUILD)/check/broken.log
+	grep -q 'in_valid is on the east edge' $(BUILD)/check/broken.log
+	@echo "the floorplan check refused the broken copy"
+
+# ---------------------------------------------------------------------------
+# Picture and cleaning
+# ---------------------------------------------------------------------------
+
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+picture: $(BUILD)/place/$(DESIGN).png
+
+clean:
+	rm -rf $(BUILD) build/signoff-early

@@ -1,0 +1,149 @@
+# ===========================================================================
+# scan_stitch.tcl : stitch the scan chains by placed location
+# ===========================================================================
+
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+# ---------------------------------------------------------------------------
+# Clock domain of each scan flop
+# ---------------------------------------------------------------------------
+
+# Follows a clock net back through clock gates, buffers and inverters to the
+# port that drives it
+proc clock_port {net} {
+  global clock_of_net
+  if {[info exists clock_of_net($net)]} {
+    return $clock_of_net($net)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    set port [$bterm getName]
+  }
+  if {$port eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_slgcp* $master]} {
+        set port [clock_port [[$inst findITerm CLK] getNet]]
+      } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+        set port [clock_port [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  set clock_of_net($net) $port
+  return $port
+}
+
+set flops(clk)  {}
+set flops(hclk) {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if {$clock ni {clk hclk}} {
+    error "scan flop [$inst getName] is clocked from '$clock'"
+  }
+  lappend flops($clock) $inst
+}
+
+# ---------------------------------------------------------------------------
+# Chain order
+# ---------------------------------------------------------------------------
+
+# A serpentine through horizontal bands keeps each link short
+set band_height 50.0
+
+proc serpentine {insts} {
+  global band_height dbu
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / ($band_height * $dbu))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 2}]
+}
+
+# A chain that ended on a synchronizer's first stage would let the scan output
+# follow a flop that samples another clock, so such a flop moves up the chain
+proc first_stage {inst} {
+  return [regexp {_(sync|reset|seen)\.stage1($|[^A-Za-z0-9_])} [$inst getName]]
+}
+
+proc end_clear {chain} {
+  for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+    if {![first_stage [lindex $chain $k]]} {
+      set last [lindex $chain $k]
+      return [concat [lreplace $chain $k $k] [list $last]]
+    }
+  }
+  error "a chain holds only synchronizer first stages"
+}
+
+set clk_order [serpentine $flops(clk)]
+set clk_count [llength $clk_order]
+set chains    {}
+for {set i 0} {$i < $scan_chains - 1} {incr i} {
+  set from [expr {$i * $clk_count / ($scan_chains - 1)}]
+  set to   [expr {($i + 1) * $clk_count / ($scan_chains - 1) - 1}]
+  lappend chains [end_clear [lrange $clk_order $from $to]]
+}
+lappend chains [end_clear [serpentine $flops(hclk)]]
+
+# ---------------------------------------------------------------------------
+# Connections
+# ---------------------------------------------------------------------------
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net   [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+set report [open $build/place/scan_chains.rpt w]
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set chain [lindex $chains $i]
+
+  # Scan input port to the first flop
+  set port [$block findBTerm "scan_in\[$i\]"]
+  set net  [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$i\]"]
+    $port connect $net
+  }
+
+  foreach inst $chain {
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $net
+    set net [output_net $inst]
+  }
+
+  # The scan output was held low until now, by a buffer after a tie cell
+  set port   [$block findBTerm "scan_out\[$i\]"]
+  set driver ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    error "scan_out\[$i\] is not driven by a buffer"
+  }
+  set input [$driver findITerm A]
+  $input disconnect
+  $input connect $net
+
+  puts $report [format "chain %2d  %-4s  %6d flops  last %s" $i \
+    [expr {$i < $scan_chains - 1 ? "clk" : "hclk"}] [llength $chain] [[lindex $chain end] getName]]
+}
+close $report
