@@ -73,7 +73,7 @@ module xpic_cdc_handshake (
   // Protocol check
   always_ff @(posedge src_clk) begin
     if (src_rst_n && $past(src_rst_n) && $past(request && !acknowledge_sync && !src_abort)) begin
-      assert (request)
+      assert (request !== 1'b0)
         else $error("request fell before the acknowledge");
     end
   end

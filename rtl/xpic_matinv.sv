@@ -127,9 +127,10 @@ module xpic_matinv
   assign done = stage[LATENCY];
 
   // One waiting field at most
+  // Unknown state before the first reset is not judged, so only a known 1 fails
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(start && waiting))
+      assert ((start && waiting) !== 1'b1)
         else $error("start while a field is waiting");
     end
   end

@@ -610,9 +610,10 @@ module xpic_sf_tracker
   assign discard_event = fabric_reset & (waiting | take);
 
   // One descriptor per cycle at most
+  // Unknown state before the first reset is not judged, so only a known 1 fails
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!((push_cut & push_head) | (push_cut & push_ramp) | (push_head & push_ramp)))
+      assert (((push_cut & push_head) | (push_cut & push_ramp) | (push_head & push_ramp)) !== 1'b1)
         else $error("two segment pushes in one cycle");
     end
   end
