@@ -118,3 +118,30 @@ picture: $(BUILD)/place/$(DESIGN).png
 
 clean:
 	rm -rf $(BUILD) build/signoff-early
+
+# ---------------------------------------------------------------------------
+# Back end
+# ---------------------------------------------------------------------------
+
+include flow/backend.mk
+
+# ---------------------------------------------------------------------------
+# Function and continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: model-test bench ci
+
+model-test:
+	python3 -m unittest tests.test_model
+
+bench:
+	$(SIGNOFF) run signoff/xpic.toml --only lock,design,bench -j $(THREADS) --out build/signoff-bench
+
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+ci: model-test
+	$(SIGNOFF) run signoff/xpic.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan check-floorplan-broken
+include tools/checks.mk
