@@ -58,7 +58,8 @@ if {$pass eq "units"} {
   exit 0
 }
 
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort high -stages $out_dir/stages
 
 report_results          > $out_dir/results.rpt
 report_estimate         > $out_dir/estimate.rpt
