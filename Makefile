@@ -139,9 +139,23 @@ bench:
 
 CI_CHECKS := lock,design,bench,coverage,mutants
 
+check-route: $(BUILD)/route/$(DESIGN).odb
+	python3 scripts/check_route.py $(BUILD)/route/$(DESIGN).rpt
+
+# The check must refuse a report with router violations
+check-route-broken: $(BUILD)/route/$(DESIGN).odb
+	@mkdir -p $(BUILD)/check
+	sed -e 's/^router violations .*/router violations                   3/' $(BUILD)/route/$(DESIGN).rpt > $(BUILD)/check/route_broken.rpt
+	! python3 scripts/check_route.py $(BUILD)/check/route_broken.rpt
+	@echo "the route check refused the broken report"
+
 ci: model-test
 	$(SIGNOFF) run signoff/xpic.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-broken
+	$(MAKE) route
+	$(MAKE) check-route check-route-broken
+	$(MAKE) equiv-layout
 include tools/checks.mk
+include tools/eqcheck.mk

@@ -24,7 +24,7 @@
     {"port": "hclk", "period_ns": 12.5, "target_ns": 12.5}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "xpic_tb",
     "files": ["tb/xpic_tb.sv"],

@@ -351,8 +351,76 @@ rst_n      4 ``hclk`` cycles      the fabric domain must see it through two stag
 hresetn    3 ``hclk`` cycles      the compute domain must see it through two stages
 =========  =====================  ===================================================
 
-6. Test
-=======
+6. Size and floorplan
+====================
+
+6.1 Lane count
+--------------
+
+The first synthesis at ``LANES`` = 4, with scan-ready flip-flops and clock
+gates, gave the cells by unit below (run 04 of the run records). The block
+comes to 130,011 cells against the planned 105,000.
+
+==========================  ========  =======
+Unit                        Cells     Plan
+==========================  ========  =======
+Coefficient interpolator    34,803    6,000
+Matrix inversion            33,939    22,000
+Apply lanes (4)             54,500    48,000
+Delay buffer                2,750     12,000
+Correlators (4)             4,843     6,000
+Tracker                     1,293     1,500
+Top level                   2,119     5,000
+Register file               520       4,000
+==========================  ========  =======
+
+At ``LANES`` = 2 the apply lanes and the interpolator's lane terms halve,
+which gives an estimated 100,000 cells, nearer the plan (not synthesized). The throughput target of
+640 Msymbol/s needs one symbol pair per lane per cycle at 160 MHz, so four
+lanes, and ``LANES`` stays 4. The excess is in the interpolator, whose eight
+40-bit steps and 32 lane terms are wider than the plan assumed, and in the
+inversion, whose shared multipliers still carry 17-bit operands and wide
+shifters.
+
+6.2 Outline
+-----------
+
+The die is a rectangle 1.5 times as wide as tall. Utilization is the area
+of standard cells and macros over the core area less the keep-out, 62% at
+the start. With 2,066,934 um2 of cells with scan flops and 850,199 um2 of
+macros, the core less the keep-out is 4,705,052 um2. With core margins of
+11.52 and 11.34 um and the 300 um keep-out, the height H solves
+``(1.5 H - 23.04)(H - 22.68) = 4,705,052 + 288.48 x 288.66``, so the die is
+2,710.08 x 1,806.84 um (472 rows), with a starting utilization of 61.92%.
+The keep-out is the die's south-east corner, 300 x 300 um.
+
+6.3 Regions
+-----------
+
+The macros stand in two columns of three back-to-back pairs between x 350
+and 1,583 um from y 0, with their pins facing an 80 um pin channel in each
+pair (lower macro MX, upper R0). The read data registers are fenced into a
+25 um band at each macro's pin edge. The west strip holds the input
+registers, correlators, tracker and write staging, the north band the
+inversion, register file and interpolator, and the east region the apply
+lanes and output registers. Symbols enter on the west edge and leave on the
+east edge above the keep-out, lane 0 south to lane 3 north. The AHB-Lite
+port, ``irq`` and the clocks sit on the north edge and the test ports on the
+south edge between the macros and the keep-out.
+
+6.4 Power and clocks
+--------------------
+
+The grid has Metal1 rails, Metal5 straps over the macros that cross their
+upright Metal4 supply pins, and TopMetal1 stripes that are the block's
+supply pins. TopMetal2 is left to the chip and nothing is drawn over the
+keep-out. Signals route on Metal2 to Metal5. The ``clk`` tree drives the
+SRAM clock pins from a branch of its own that leads the mean register
+arrival, so the read data registers gain setup margin and the macro inputs
+gain hold margin.
+
+7. Test
+========
 
 Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` registers and
 chain 15 the ``hclk`` registers. With ``test_mode`` high the reset

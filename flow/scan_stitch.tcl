@@ -74,23 +74,44 @@ proc first_stage {inst} {
   return [regexp {_(sync|reset|seen)\.stage1($|[^A-Za-z0-9_])} [$inst getName]]
 }
 
+# A chain that ended on a flop with its reset tied off would leave its scan
+# output unknown after reset in functional mode, so the last flop is one that
+# synthesis named as a register with an asynchronous reset or set
+proc reset_flop {inst} {
+  return [regexp {\$_DFFE?_P[NP][01]} [$inst getName]]
+}
+
 proc end_clear {chain} {
   for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
-    if {![first_stage [lindex $chain $k]]} {
+    if {![first_stage [lindex $chain $k]] && [reset_flop [lindex $chain $k]]} {
       set last [lindex $chain $k]
       return [concat [lreplace $chain $k $k] [list $last]]
     }
   }
-  error "a chain holds only synchronizer first stages"
+  error "a chain holds no flop with a reset that is not a synchronizer first stage"
+}
+
+# Regions of datapath flops hold no flop with a reset, so each chain is cut at
+# the first suitable flop at or after its even share
+proc suitable {inst} {
+  return [expr {![first_stage $inst] && [reset_flop $inst]}]
 }
 
 set clk_order [serpentine $flops(clk)]
 set clk_count [llength $clk_order]
 set chains    {}
+set from      0
 for {set i 0} {$i < $scan_chains - 1} {incr i} {
-  set from [expr {$i * $clk_count / ($scan_chains - 1)}]
-  set to   [expr {($i + 1) * $clk_count / ($scan_chains - 1) - 1}]
+  set to [expr {($i + 1) * $clk_count / ($scan_chains - 1) - 1}]
+  if {$i < $scan_chains - 2} {
+    while {$to < $clk_count - 1 && ![suitable [lindex $clk_order $to]]} {
+      incr to
+    }
+  } else {
+    set to [expr {$clk_count - 1}]
+  }
   lappend chains [end_clear [lrange $clk_order $from $to]]
+  set from [expr {$to + 1}]
 }
 lappend chains [end_clear [serpentine $flops(hclk)]]
 

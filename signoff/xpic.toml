@@ -20,3 +20,49 @@ sdc  = ["sdc/xpic_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["sdc/xpic_shift.sdc"]
+
+# Scan, stitched in the layout flow
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after placement; functional mode holds scan_en and test_mode low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the compute reset is released through two-stage reset synchronizers, one in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+modes  = ["func"]
+reason = "the compute domain sees the fabric reset through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_commit_handshake.request", "u_commit_handshake.acknowledge", "u_snap_handshake.request", "u_snap_handshake.acknowledge"]
+reason = "4-phase handshake request and acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["sticky", "u_tracker.active_cfg[122]", "u_tracker.waiting"]
+reason = "status levels of the compute domain, each bit independent, through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.config_*", "u_regs.commit_flag", "u_regs.clear_mask"]
+reason = "shadow configuration and commit flags, held stable while the commit handshake is busy and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["snap_h", "snap_w", "snap_fields", "snap_status"]
+reason = "snapshot holding registers, stable from the take until the next request and loaded on the synchronized acknowledge"
+
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "scan_in"]
+reason = "AHB-Lite word accesses ignore the byte address, burst type and protection; scan inputs are read only once the chains are stitched"
