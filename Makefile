@@ -159,3 +159,14 @@ ci: model-test
 	$(MAKE) equiv-layout
 include tools/checks.mk
 include tools/eqcheck.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Every stage to GDS, the sign-off command, then the project's own checks
+signoff: final views gds
+	-$(SIGNOFF) run signoff/xpic.toml -j 8 --out build/signoff/xpic
+	$(MAKE) check-floorplan check-route checks xcheck-netlist

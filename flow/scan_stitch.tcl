@@ -91,27 +91,50 @@ proc end_clear {chain} {
   error "a chain holds no flop with a reset that is not a synchronizer first stage"
 }
 
-# Regions of datapath flops hold no flop with a reset, so each chain is cut at
-# the first suitable flop at or after its even share
+# Regions of datapath flops hold no flop with a reset, so the last flop of
+# each chain is taken first: the suitable flop nearest the chain's even end
 proc suitable {inst} {
   return [expr {![first_stage $inst] && [reset_flop $inst]}]
 }
 
 set clk_order [serpentine $flops(clk)]
 set clk_count [llength $clk_order]
-set chains    {}
-set from      0
-for {set i 0} {$i < $scan_chains - 1} {incr i} {
-  set to [expr {($i + 1) * $clk_count / ($scan_chains - 1) - 1}]
-  if {$i < $scan_chains - 2} {
-    while {$to < $clk_count - 1 && ![suitable [lindex $clk_order $to]]} {
-      incr to
+set clk_chains [expr {$scan_chains - 1}]
+set reserved  {}
+for {set i 1} {$i <= $clk_chains} {incr i} {
+  set target [expr {$i * $clk_count / $clk_chains - 1}]
+  set found  -1
+  for {set step 0} {$step < $clk_count && $found < 0} {incr step} {
+    foreach k [list [expr {$target - $step}] [expr {$target + $step}]] {
+      if {$k >= 0 && $k < $clk_count && $k ni $reserved && [suitable [lindex $clk_order $k]]} {
+        set found $k
+        break
+      }
     }
-  } else {
-    set to [expr {$clk_count - 1}]
   }
-  lappend chains [end_clear [lrange $clk_order $from $to]]
-  set from [expr {$to + 1}]
+  if {$found < 0} {
+    error "fewer than $clk_chains clk flops have a reset"
+  }
+  lappend reserved $found
+}
+
+set ends {}
+foreach k $reserved {
+  lappend ends [lindex $clk_order $k]
+}
+set rest {}
+for {set k 0} {$k < $clk_count} {incr k} {
+  if {$k ni $reserved} {
+    lappend rest [lindex $clk_order $k]
+  }
+}
+
+set rest_count [llength $rest]
+set chains     {}
+for {set i 0} {$i < $clk_chains} {incr i} {
+  set from [expr {$i * $rest_count / $clk_chains}]
+  set to   [expr {($i + 1) * $rest_count / $clk_chains - 1}]
+  lappend chains [concat [lrange $rest $from $to] [list [lindex $ends $i]]]
 }
 lappend chains [end_clear [serpentine $flops(hclk)]]
 
