@@ -26,6 +26,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 12A  129,833             final    -0.052     -0.09      +0.099  691       0      not kept         not run
 12B  130,011 (older)     route    -0.647     -3.54      +0.032  2,142     0      2,400,473        not run
 13   130,011 (older)     signoff  -1.380     -22.79     -0.019  2,142     0      2,400,473        whole run, FAIL
+14   130,011             route    -0.934     -17.76     +0.062  413       0      2,396,572        PARTIAL
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
