@@ -78,6 +78,7 @@ now declared asynchronous. The flow was rebuilt from the frozen RTL (run 14).
 4. Not judged
 =============
 
-The DRC deck had not finished when this record was written. The ECO stage
+The DRC deck had not finished after 80 minutes, when the run was stopped
+at the end of the session, so DRC of this layout is not judged. The ECO stage
 was not part of this layout, so the ECO's gain seen in run 12A (from -1.697
 to -0.052 ns) is not in these figures.
