@@ -79,6 +79,9 @@ now declared asynchronous. The flow was rebuilt from the frozen RTL (run 14).
 =============
 
 The DRC deck had not finished after 80 minutes, when the run was stopped
-at the end of the session, so DRC of this layout is not judged. The ECO stage
+at the end of the session, so the drc check of this layout is not judged.
+Of its parts, the back-end layers (``back.lyrdb``) and two of the six
+extra-rule parts had finished with no marker; the front-end, well and the
+other extra parts had not. The ECO stage
 was not part of this layout, so the ECO's gain seen in run 12A (from -1.697
 to -0.052 ns) is not in these figures.
