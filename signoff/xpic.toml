@@ -5,6 +5,9 @@
 include = "signoff/xpic.limits.toml"
 design  = "design.json"
 
+# The block is large, so every tool of the command gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/xpic/synth/xpic_synth.v"
 def   = "build/xpic/final/xpic.def"
@@ -64,5 +67,5 @@ reason = "snapshot holding registers, stable from the take until the next reques
 # Unread inputs
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "scan_in"]
-reason = "AHB-Lite word accesses ignore the byte address, burst type and protection; scan inputs are read only once the chains are stitched"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite word accesses ignore the byte address, burst type and protection; no register of the map holds a writable bit above bit 23, so write data bits 31 to 24 are not read (interface specification, register map)"
