@@ -2,7 +2,7 @@
 # backend.mk : clock tree, routing, ECO, final views and GDS
 # ===========================================================================
 
-BACKEND_SCRIPTS := flow/corners.tcl $(SETTINGS)
+BACKEND_SCRIPTS := flow/corners.tcl scripts/scale_spef.py $(SETTINGS)
 PYTHON_EXE      ?= python3
 
 .PHONY: cts route eco final views gds routed-picture

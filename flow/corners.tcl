@@ -24,6 +24,22 @@ proc read_corners {} {
 }
 
 # ---------------------------------------------------------------------------
+# Extracted wires at each corner
+# ---------------------------------------------------------------------------
+
+# The kit's extraction rules are nominal only, and sign-off reads its slow
+# corner at 1.12 times their capacitance and its fast corner at 0.88. On
+# nominal wires the routed block of run 15 read 0.38 ns better than at 1.12,
+# so the repairs after routing time copies scaled so.
+proc read_corner_spefs {spef} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set copy [file rootname $spef]_$corner.spef
+    exec python3 scripts/scale_spef.py --factor $factor $spef $copy
+    read_spef -corner $corner $copy
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Clock routing layers
 # ---------------------------------------------------------------------------
 

@@ -12,7 +12,7 @@ read_db $build/route/$design.odb
 # The port budgets count from the mean register arrival, so the constraints
 # are read once the wires have their extracted values
 source $platform/setRC.tcl
-read_spef $build/route/$design.spef
+read_corner_spefs $build/route/$design.spef
 read_constraints
 
 set_dont_use $layout_dont_use
@@ -40,9 +40,10 @@ report_stage "Before the ECO" $build/eco/before.rpt
 # Repair rounds
 # ---------------------------------------------------------------------------
 
-# Sign-off extracts the slow corner with maximum RC, about 11% over the
-# nominal rules used here, so setup is repaired with a margin and slew and
-# load well inside their limits
+# The wires are timed as sign-off reads them at each corner, and setup is
+# still repaired with a margin, since sign-off read run 15's worst path
+# 0.08 ns slower than the scaled copy did; slew and load stay well inside
+# their limits
 set setup_margin 0.10
 set slew_margin  40
 set cap_margin   20
@@ -109,7 +110,7 @@ proc eco_round {round} {
 
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/eco/$design.spef
-  read_spef  $build/eco/$design.spef
+  read_corner_spefs $build/eco/$design.spef
 
   puts [format "eco: round %d rerouted %d wires, setup %.3f ns, hold %.3f ns, %d misses" $round $touched \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast] [misses]]

@@ -20,7 +20,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   }
   read_db $build/final/$design.odb
 
-  read_spef $build/final/$design.spef
+  read_spef $build/final/${design}_$corner.spef
 
   # The view leaves out the ports' driving cells, which a timing model
   # would otherwise count into every arc
@@ -55,11 +55,11 @@ write_abstract_lef -bloat_occupied_layers $build/final/$design.lef
 # Parasitics and checks
 # ---------------------------------------------------------------------------
 
-# The platform's extraction rules hold one model, so one SPEF serves both
-# corners
+# The platform's extraction rules hold one model; each corner reads a copy
+# of its SPEF scaled as sign-off scales it
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/$design.spef
-read_spef  $build/final/$design.spef
+read_corner_spefs $build/final/$design.spef
 read_constraints
 
 set antennas [check_antennas -report_file $build/final/antenna.rpt]

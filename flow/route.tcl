@@ -150,7 +150,7 @@ write_def $build/route/$design.def
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route/$design.spef
-read_spef  $build/route/$design.spef
+read_corner_spefs $build/route/$design.spef
 
 foreach clock {clk hclk} {
   report_checks -path_group $clock -path_delay max -corner slow -group_path_count 20 \
