@@ -123,6 +123,76 @@ global_placement -density $place_density
 
 source flow/scan_stitch.tcl
 
+# ---------------------------------------------------------------------------
+# Reset trees
+# ---------------------------------------------------------------------------
+
+# Left to repair, the compute reset's 1,757 clear pins hung on a chain of 35
+# buffers across the die, and its recovery missed by 0.37 ns at sign-off
+# (run 15); the timing-driven placement buffers every net of a large
+# fanout, so the trees are built before it, from the first placement. Each net that clears or sets more than 64 registers gets a tree
+# instead: its loads are split by location into eight groups, each driven by
+# a buffer at the group's centre, and so on down to eight loads a buffer.
+set reset_tree_cell sg13g2_buf_8
+set reset_tree_buffers 0
+
+proc pin_location {pin} {
+  lassign [[$::block findITerm [get_full_name $pin]] getAvgXY] found x y
+  return [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+}
+
+# Splits located pins {pin x y} into up to eight groups by halving the wider
+# side three times
+proc split_pins {pins depth} {
+  if {$depth == 0 || [llength $pins] < 2} {
+    return [list $pins]
+  }
+  set xs [lmap p $pins {lindex $p 1}]
+  set ys [lmap p $pins {lindex $p 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $pins]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}]] \
+                 [split_pins [lrange $sorted $half end] [expr {$depth - 1}]]]
+}
+
+proc build_tree {pins} {
+  if {[llength $pins] <= 8} return
+  foreach group [split_pins $pins 3] {
+    if {[llength $group] < 2} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell $::reset_tree_cell -load_pins [lmap p $group {lindex $p 0}] \
+      -location [list $x $y] -buffer_name reset_tree -net_name reset_tree
+    incr ::reset_tree_buffers
+    build_tree $group
+  }
+}
+
+set reset_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set clears 0
+  set tied   0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} { incr clears }
+  }
+  # The clear pins of registers without a reset hang on tie cells
+  if {$tied} continue
+  if {$clears > 64} { lappend reset_nets [$net getName] }
+}
+foreach name $reset_nets {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    lappend pins [list $pin {*}[pin_location $pin]]
+  }
+  build_tree $pins
+  puts [format "reset tree: %s, %d loads" $name [llength $pins]]
+}
+puts "reset tree: $reset_tree_buffers buffers"
+
 # Tie cells near their pins, since every register without a reset holds its
 # clear pin high through one
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
