@@ -81,20 +81,59 @@ proc reset_flop {inst} {
   return [regexp {\$_DFFE?_P[NP][01]} [$inst getName]]
 }
 
-proc end_clear {chain} {
-  for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
-    if {![first_stage [lindex $chain $k]] && [reset_flop [lindex $chain $k]]} {
-      set last [lindex $chain $k]
-      return [concat [lreplace $chain $k $k] [list $last]]
+# The first and last flop of a chain are port registers, whose clock arrival
+# must stay near the mean of their clock. Behind a clock gate it came 0.55 ns
+# late at the slow corner (run 14, a prefetch slot flop after scan_in[4]), so
+# both ends are flops clocked without a gate.
+proc gated_net {net} {
+  global gated_of_net
+  if {[info exists gated_of_net($net)]} {
+    return $gated_of_net($net)
+  }
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      set gated 1
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      set gated [gated_net [[$inst findITerm A] getNet]]
     }
   }
-  error "a chain holds no flop with a reset that is not a synchronizer first stage"
+  set gated_of_net($net) $gated
+  return $gated
+}
+
+proc ungated {inst} {
+  return [expr {![gated_net [[$inst findITerm CLK] getNet]]}]
 }
 
 # Regions of datapath flops hold no flop with a reset, so the last flop of
 # each chain is taken first: the suitable flop nearest the chain's even end
 proc suitable {inst} {
-  return [expr {![first_stage $inst] && [reset_flop $inst]}]
+  return [expr {![first_stage $inst] && [reset_flop $inst] && [ungated $inst]}]
+}
+
+proc end_clear {chain} {
+  for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+    if {[suitable [lindex $chain $k]]} {
+      set last [lindex $chain $k]
+      return [concat [lreplace $chain $k $k] [list $last]]
+    }
+  }
+  error "a chain holds no ungated flop with a reset that is not a synchronizer first stage"
+}
+
+# The ungated flop nearest the start of a chain moves to its head
+proc head_clear {chain} {
+  for {set k 0} {$k < [llength $chain]} {incr k} {
+    if {[ungated [lindex $chain $k]]} {
+      set first [lindex $chain $k]
+      return [concat [list $first] [lreplace $chain $k $k]]
+    }
+  }
+  error "a chain holds no ungated flop"
 }
 
 set clk_order [serpentine $flops(clk)]
@@ -134,9 +173,9 @@ set chains     {}
 for {set i 0} {$i < $clk_chains} {incr i} {
   set from [expr {$i * $rest_count / $clk_chains}]
   set to   [expr {($i + 1) * $rest_count / $clk_chains - 1}]
-  lappend chains [concat [lrange $rest $from $to] [list [lindex $ends $i]]]
+  lappend chains [concat [head_clear [lrange $rest $from $to]] [list [lindex $ends $i]]]
 }
-lappend chains [end_clear [serpentine $flops(hclk)]]
+lappend chains [head_clear [end_clear [serpentine $flops(hclk)]]]
 
 # ---------------------------------------------------------------------------
 # Connections
