@@ -33,14 +33,19 @@ foreach pin [sram_clock_pins] {
 # Trees
 # ---------------------------------------------------------------------------
 
-# Clusters of 8 keep IHP's fanout limit on the clock nets too
+# Clusters of 8 keep IHP's fanout limit on the clock nets too. With 800 um
+# between buffers the top nets of the gated trees spanned the macro block
+# and reached 0.50 ns of slew at the slow corner after routing (run 14);
+# with 150 um the tree took 4.0 ns to the registers against 2.0 (run 16),
+# which the clock gates' enables and the derates paid for. The buffers now
+# stand at most 300 um apart.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list $clock_buffers \
   -sink_clustering_size 8 \
-  -distance_between_buffers 800 \
+  -distance_between_buffers 300 \
   -balance_levels
 
 set ::clock_tree_built 1
