@@ -109,10 +109,11 @@ scan-sim-fault: $(STITCHED) $(CHAIN_REPORT) scripts/trace_chains.py tests/scan_t
 # Loop slack
 # ---------------------------------------------------------------------------
 
-# The final DEF with its SPEF once the flow writes them, else the placed DEF
-# with parasitics estimated from placement
+# The final DEF with the slow corner's SPEF once the flow writes them (the
+# nominal extraction with its capacitance scaled by 1.12, as sign-off reads
+# that corner), else the placed DEF with parasitics estimated from placement
 LOOP_DEF        ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).def) $(BUILD)/place/$(DESIGN).def)
-LOOP_SPEF       ?= $(if $(findstring /final/,$(LOOP_DEF)),$(BUILD)/final/$(DESIGN).spef)
+LOOP_SPEF       ?= $(if $(findstring /final/,$(LOOP_DEF)),$(BUILD)/final/$(DESIGN)_slow.spef)
 LOOP_CLOCK_TREE ?= $(if $(findstring /place/,$(LOOP_DEF)),0,1)
 
 loop-slack: $(LOOP_DEF) $(LOOP_SPEF) scripts/loop_slack.tcl $(SDC_FILES)
