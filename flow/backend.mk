@@ -50,7 +50,7 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb flow/final.tcl $(BACKEND_SCRIPTS) $(SDC_FILES) FORCE
 	$(stamp)
 
-FINAL_FILES := $(addprefix $(BUILD)/final/$(DESIGN),.odb .def .v _power.v .lef .spef)
+FINAL_FILES := $(addprefix $(BUILD)/final/$(DESIGN),.odb .def .v _power.v .lef .spef _slow.spef _fast.spef)
 
 $(FINAL_FILES) &: $(BUILD)/final/inputs.sha256
 	$(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1
