@@ -55,8 +55,15 @@ set eco_hold_margin 0.02
 
 # Each round repairs on extracted wires, routes what it changed and extracts
 # again; rounds go on while anything misses, up to three
-proc eco_round {round} {
-  global block build design eco_hold_margin fill_masters platform slew_margin cap_margin setup_margin
+proc repair_all {} {
+  global eco_hold_margin slew_margin cap_margin setup_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+proc eco_round {round {repair repair_all}} {
+  global block build design fill_masters platform
 
   set places {}
   foreach inst [$block getInsts] {
@@ -66,9 +73,7 @@ proc eco_round {round} {
   remove_fillers
   global_route -start_incremental
 
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  $repair
   detailed_placement
 
   # Nets of new, resized or moved cells lose their wires and are routed anew
@@ -112,7 +117,7 @@ proc eco_round {round} {
   write_spef $build/eco/$design.spef
   read_corner_spefs $build/eco/$design.spef
 
-  puts [format "eco: round %d rerouted %d wires, setup %.3f ns, hold %.3f ns, %d misses" $round $touched \
+  puts [format "eco: round %s rerouted %d wires, setup %.3f ns, hold %.3f ns, %d misses" $round $touched \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast] [misses]]
   return $touched
 }
@@ -122,6 +127,85 @@ set touched 0
 while {[misses] > 0 && $rounds < 3} {
   incr rounds
   incr touched [eco_round $rounds]
+}
+
+# ---------------------------------------------------------------------------
+# Sizing of the last paths
+# ---------------------------------------------------------------------------
+
+# After three rounds run 17A still missed setup on one lane data register by
+# 0.056 ns, through an inv_2 driving 0.34 pF and an inv_1 driving 0.10 pF
+# that the repair had left, and several inversion paths met by under
+# 0.05 ns, the amount by which sign-off read that block slower. Each cell on
+# the paths under the margin is tried at every larger drive of its kind, and
+# the size that gains most on its endpoint stays, if it costs no other
+# endpoint its setup margin or its hold. Cells of drive 1, 2 and 4 are
+# tried on every path under 0.15 ns, in up to two rounds. In run 17D one
+# round of drives 1 and 2 took the block from -0.056 to -0.013 ns, and the
+# worst paths were then the inversion's, met by under 0.03 ns.
+proc endpoint_slack {pin} {
+  set path [find_timing_paths -to $pin -path_delay max -corner slow]
+  if {![llength $path]} { return 1e9 }
+  return [get_property $path slack]
+}
+
+proc larger_sizes {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> kind drive]} { return {} }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${kind}_*] {
+    set name [get_name $cell]
+    if {![regexp {_([0-9]+)$} $name -> other] || "${kind}_$other" ne $name} continue
+    if {$other > $drive && $name ni $::layout_dont_use && $name ni $sizes} {
+      lappend sizes $name
+    }
+  }
+  return [lsort -dictionary $sizes]
+}
+
+proc size_paths {} {
+  global setup_margin sizing_margin
+  set resized 0
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $sizing_margin \
+    -group_path_count 500 -endpoint_path_count 1]
+  foreach end $ends {
+    set endpoint [get_property $end endpoint]
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq "" || [get_property $inst is_macro]} continue
+      if {[[$::block findInst [get_full_name $inst]] isDoNotTouch]} continue
+      set master [get_property $inst ref_name]
+      # Only drives up to 4 are tried, and no register
+      if {[string match sg13g2_sdf* $master] || ![regexp {_[124]$} $master]} continue
+      set best_master $master
+      set best_slack  [endpoint_slack $endpoint]
+      set floor_setup [expr {min([worst_slack -max -corner slow], $setup_margin)}]
+      set floor_hold  [expr {min([worst_slack -min -corner fast], 0.0)}]
+      foreach size [larger_sizes $master] {
+        replace_cell $inst $size
+        set slack [endpoint_slack $endpoint]
+        if {$slack > $best_slack + 0.001 && [worst_slack -max -corner slow] >= $floor_setup - 0.001 \
+            && [worst_slack -min -corner fast] >= $floor_hold} {
+          set best_master $size
+          set best_slack  $slack
+        }
+      }
+      replace_cell $inst $best_master
+      if {$best_master ne $master} {
+        incr resized
+      }
+    }
+  }
+  puts "eco: sizing resized $resized cells"
+}
+
+set sizing_margin 0.15
+set sizing 0
+while {[worst_slack -max -corner slow] < $setup_margin && $sizing < 2} {
+  incr sizing
+  incr rounds
+  incr touched [eco_round "sizing $sizing" size_paths]
 }
 
 set violations [expr {$rounds ? [detailed_route_num_drvs] : 0}]
