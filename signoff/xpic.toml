@@ -41,8 +41,9 @@ reason = "the compute reset is released through two-stage reset synchronizers, o
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
+to     = ["u_fabric_seen.stage1", "u_fabric_seen.stage2"]
 modes  = ["func"]
-reason = "the compute domain sees the fabric reset through a two-stage reset synchronizer"
+reason = "the compute domain sees the fabric reset through a two-stage reset synchronizer; the fabric registers take hresetn as an hclk input, since the system releases it synchronously to hclk (block specification, clocks and resets)"
 
 [[crossing]]
 scheme = "synchroniser"
