@@ -27,6 +27,16 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 12B  130,011 (older)     route    -0.647     -3.54      +0.032  2,142     0      2,400,473        not run
 13   130,011 (older)     signoff  -1.380     -22.79     -0.019  2,142     0      2,400,473        whole run, FAIL
 14   130,011             route    -0.934     -17.76     +0.062  413       0      2,396,572        PARTIAL
+15   130,011             signoff  -0.368     -11.54     +0.034  413       0      2,400,549        whole run, stopped in DRC
+16   130,011             route    -3.016     -149.24    +0.005  not kept  0      not kept         not run
+17A  130,011             eco      -0.056     -0.06      +0.063  251       0      2,420,420        PARTIAL
+17B  130,011             route    -1.807     -225.56    +0.022  294       0      2,440,410        not run
+17C  130,011             eco      failed     n/a        n/a     251       n/a    not kept         not run
+17D  130,011             eco      -0.013     -0.02      +0.063  251       0      2,421,034        not run
+17E  130,011             final    -0.002     -0.00      +0.063  251       0      2,424,458        PARTIAL
+18   130,542 (trial)     eco      -1.322     -110.73    +0.007  754       0      2,398,631        not run
+19   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        FAIL, stale row
+20   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        whole run, PASS
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -40,3 +50,18 @@ and ``12_routed_block.rst`` with the routed picture ``xpic_routed.png``, and
 run 13 in ``13_first_signoff.rst``. Runs 12B and 13 carry a netlist of the
 inversion from before commit 122efeb, so their equivalence with the frozen
 RTL fails.
+
+Run 15 took run 14 through the ECO, final and GDS stages and ran the whole
+sign-off on it (``15_whole_signoff.rst``). Runs 16 to 18 tried the fixes
+that it called for (``17_trees_and_scaled_wires.rst``): from run 17 on,
+timing at routing and after is read on SPEF copies scaled as sign-off
+scales each corner, so those figures are not comparable with the nominal
+ones of runs 12 to 16. Run 18 was a trial of an RTL change in a branch, not
+taken; its figures are at detailed routing (the ECO was stopped). Runs 19
+and 20 are the whole sign-off of run 17E's layout (``19_signoff_met.rst``),
+whose figures come from sign-off's own extraction; the routed picture
+``xpic_routed.png`` shows that layout. Early sign-off was run on the placed
+DEF of run 17 (``make early``, PARTIAL with no failure), which runs 17A
+to 17E share. Sign-off's ``--only slack,electrical,clocks`` on run 17A's
+final layout read setup at -0.108 ns on one endpoint (record 17). Hold is
+at the fast corner.
