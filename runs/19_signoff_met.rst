@@ -93,6 +93,14 @@ as the kit's black boxes; 3,763 compare points of the rtl check that rest
 on random runs; glitch power. Run 20 is the sign-off command alone; the
 own checks of ``make signoff`` ran in run 19 on the same layout.
 
+Run 21 is ``make signoff`` at commit fce0b4d on the same build, with the
+record committed: the sign-off gave ``SIGNOFF PASS xpic: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` (record 17 of 17 items
+within 2% of run 20), and every own check of the target passed again
+(floorplan, route, four-state on RTL and netlist, scan shift, loop slack
+worst +0.300 ns, testbench figures). The stages were not rebuilt from a
+clean checkout for it.
+
 4. Own checks
 =============
 

@@ -37,6 +37,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 18   130,542 (trial)     eco      -1.322     -110.73    +0.007  754       0      2,398,631        not run
 19   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        FAIL, stale row
 20   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        whole run, PASS
+21   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        make signoff, PASS
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -58,7 +59,7 @@ timing at routing and after is read on SPEF copies scaled as sign-off
 scales each corner, so those figures are not comparable with the nominal
 ones of runs 12 to 16. Run 18 was a trial of an RTL change in a branch, not
 taken; its figures are at detailed routing (the ECO was stopped). Runs 19
-and 20 are the whole sign-off of run 17E's layout (``19_signoff_met.rst``),
+to 21 are the whole sign-off of run 17E's layout (``19_signoff_met.rst``),
 whose figures come from sign-off's own extraction; the routed picture
 ``xpic_routed.png`` shows that layout. Early sign-off was run on the placed
 DEF of run 17 (``make early``, PARTIAL with no failure), which runs 17A
