@@ -57,7 +57,7 @@ sign-off on it (``15_whole_signoff.rst``). Runs 16 to 18 tried the fixes
 that it called for (``17_trees_and_scaled_wires.rst``): from run 17 on,
 timing at routing and after is read on SPEF copies scaled as sign-off
 scales each corner, so those figures are not comparable with the nominal
-ones of runs 12 to 16. Run 18 was a trial of an RTL change in a branch, not
+ones of runs 12 to 16. Run 18 was a trial of an RTL change in a scratch copy, not
 taken; its figures are at detailed routing (the ECO was stopped). Runs 19
 to 21 are the whole sign-off of run 17E's layout (``19_signoff_met.rst``),
 whose figures come from sign-off's own extraction; the routed picture
