@@ -166,7 +166,13 @@ include tools/eqcheck.mk
 
 .PHONY: signoff
 
-# Every stage to GDS, the sign-off command, then the project's own checks
+# Every stage to GDS, the sign-off command, then the project's own checks.
+# The own checks run after a failed verdict too, and the target then fails.
+SIGNOFF_FLAGS ?=
+
 signoff: final views gds
-	-$(SIGNOFF) run signoff/xpic.toml -j 8 --out build/signoff/xpic
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/xpic.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/xpic; echo $$? > build/signoff/xpic.status
 	$(MAKE) check-floorplan check-route checks xcheck-netlist
+	@status=$$(cat build/signoff/xpic.status); \
+	if [ "$$status" != 0 ]; then echo "sign-off verdict is not SIGNOFF PASS (exit status $$status)"; exit 1; fi

@@ -86,3 +86,17 @@ min = 640.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 40
+
+# Outline, fixed at RTL freeze: 2,710.08 x 1,806.84 um at a starting
+# utilization of 62% (block specification, outline)
+
+[[goal]]
+figure = "die_area_um2"
+min = 4896000.0
+max = 4897500.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.495
+max = 1.505
