@@ -43,7 +43,8 @@
       "+test=drain",
       "+test=floor",
       "+test=arith",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=longperiod"
     ]
   },
   "spec": "doc/spec.rst",

@@ -189,6 +189,11 @@ fields start and end on beat boundaries. The ranges are
 ``N``, and ``0 <= F < P``, and ``CODE_X`` differs from ``CODE_Y``. Accepted
 ``in_sosf`` beats must be at least 1,024 symbols apart, so that no more than
 four markers are in the buffer at once. Other values are not supported.
+A ``P`` above 2,048 is outside these ranges, but the grid counters take all
+twelve bits of ``PERIOD``: while ``P + L + 184`` symbols fit the 3,072 of the
+buffer (section 4), fields start and ``in_sosf`` agrees at multiples of ``P``
+and the output is as this section defines, and with ``P + L`` above 3,072
+the buffer overflows (``OVERRUN``).
 
 Within one grid, fields complete ``P`` symbols apart. A restart can make the
 new grid's first field complete as soon as one beat after the old grid's

@@ -51,6 +51,10 @@ HCLK_PS = 12500
 # synchronizer (3) and the irq register (1), so irq must fall within 9 hclk cycles.
 IRQ_CLEAR_LIMIT = 9
 
+# Accepted in_sosf beats are at least 1,024 symbols apart (block specification, grid and
+# intervals); scenarios that keep to it assert it beat by beat
+SOSF_SPACING_BEATS = 1024 // 4
+
 # ---------------------------------------------------------------------------
 # Registers
 # ---------------------------------------------------------------------------
@@ -130,6 +134,11 @@ def symbols(grid, beats, amplitude, channel, rng, start=0, noise=0.0, data=(True
     return stream
 
 
+def marked(stream, *beats):
+    # The same symbols with in_sosf on the given beats only
+    return [(b in beats, lanes, tag) for b, (_, lanes, tag) in enumerate(stream)]
+
+
 def fixed(H):
     return lambda position: H
 
@@ -175,8 +184,9 @@ class Track:
         self.model = Traced()
         self.entries = []
         self.tags = []
+        self.last_sosf = None
 
-    def feed(self, index, sosf, lanes, tag):
+    def feed(self, index, sosf, lanes, tag, spacing=False):
         model = self.model
         count = model.count
         out = len(model.out)
@@ -184,6 +194,11 @@ class Track:
         model.beat(sosf, lanes)
         if model.count > count:
             self.tags.append(tag)
+            if sosf:
+                assert not spacing or self.last_sosf is None or \
+                    count - self.last_sosf >= SOSF_SPACING_BEATS, \
+                    f"accepted in_sosf {count - self.last_sosf} beats after the one before"
+                self.last_sosf = count
         first_beats = set()
         ramped_beats = set()
         for first, number, ramped in model.released[released:]:
@@ -206,8 +221,10 @@ class Track:
 
 class Scenario:
 
-    def __init__(self, name, throughput=False, test_mode=False):
+    def __init__(self, name, throughput=False, test_mode=False, sosf_spacing=False):
         self.name = name
+        self.sosf_spacing = sosf_spacing
+        self.last_sosf = None
         self.throughput = throughput
         self.test_mode = test_mode
         self.stream = []
@@ -247,9 +264,14 @@ class Scenario:
     def beat(self, sosf, lanes, tag=0):
         assert self.tracks is not None, "beat before the first reset"
         assert not (sosf and self.guard), "in_sosf inside a commit window"
+        if sosf and self.sosf_spacing:
+            # Every in_sosf beat driven, accepted or dropped, keeps the spacing too
+            assert self.last_sosf is None or self.beats - self.last_sosf >= SOSF_SPACING_BEATS, \
+                f"in_sosf {self.beats - self.last_sosf} beats after the one before"
+            self.last_sosf = self.beats
         self.s_op(S_BEAT, int(sosf), 0, pack_lanes(lanes))
         for track in self.tracks:
-            track.feed(self.beats, sosf, lanes, tag)
+            track.feed(self.beats, sosf, lanes, tag, self.sosf_spacing)
         self.beats += 1
         self.stream_cycles += 1
 
@@ -589,27 +611,26 @@ def dr1():
 
 
 def grid():
-    scenario = Scenario("grid")
+    # Every in_sosf is at least 1,024 symbols (256 beats) after the one before
+    scenario = Scenario("grid", sosf_spacing=True)
     rng = random.Random(3)
     start(scenario)
     cfg = make_config(128, 32, first=16, code_log2=3, code_x=1, code_y=6)
     scenario.commit(cfg)
     H = [[1.0, 0.2j], [-0.15, 0.9]]
     channel = rotating(H, 3000)
+    spacing = SOSF_SPACING_BEATS
 
-    # Two super-frames of three periods whose grid runs on
-    scenario.send(symbols(cfg, 2 * 96, 1024, channel, rng, superframe=384, noise=2.0))
+    # Two super-frames of eight periods whose grid runs on
+    scenario.send(symbols(cfg, 2 * spacing, 1024, channel, rng, superframe=1024, noise=2.0))
+    scenario.send(symbols(cfg, 40, 1024, channel, rng, start=2 * 1024))
 
-    # A super-frame that disagrees restarts the grid
-    scenario.send(symbols(cfg, 40, 1024, channel, rng, start=2 * 384, superframe=384))
-    scenario.send(symbols(cfg, 96 + 50, 1024, channel, rng, superframe=384))
-
-    # Restart again inside the held span before the first field
-    scenario.send(symbols(cfg, 3, 1024, channel, rng, superframe=384))
+    # A super-frame that disagrees restarts the grid, inside a field
+    scenario.send(marked(symbols(cfg, spacing + 50, 1024, channel, rng), 0))
 
     # Input with gaps, and in_sosf while in_valid is low
-    sent = 2 * 96 + 20
-    for sosf, lanes, tag in symbols(cfg, sent, 1024, channel, rng, superframe=384):
+    sent = spacing + 44
+    for sosf, lanes, tag in symbols(cfg, sent, 1024, channel, rng, superframe=1024):
         scenario.beat(sosf, lanes, tag)
         if rng.random() < 0.3:
             scenario.idle(rng.randint(1, 3))
@@ -618,21 +639,41 @@ def grid():
     scenario.resume()
 
     # A restart on the last beat of a field abandons that field, so the held span
-    # after it keeps the estimate of the field before. The new grid runs 1,024
+    # after it keeps the estimate of the field before. The new grid runs 1,056
     # symbols before the next in_sosf.
-    field_end = (cfg.first + cfg.field) // LANES - 1 + 14 * cfg.period // LANES
+    field_end = (cfg.first + cfg.field) // LANES - 1 + 16 * cfg.period // LANES
+    assert field_end - spacing >= spacing and field_end % (cfg.period // LANES) == 11
     scenario.send(symbols(cfg, field_end - sent, 1024, channel, rng, start=sent * LANES))
     scenario.send(symbols(cfg, 2 * 128 + 8, 1024, channel, rng, superframe=2048))
 
-    # Fields of one beat, the first one at the anchor and then one beat before the period ends
-    for first in (124, 0):
-        single = make_config(128, 4, first=first, code_log2=2, code_x=3, code_y=1)
-        scenario.commit(single)
-        scenario.send(symbols(single, 5 * 32 + 1, 1024, channel, rng, superframe=256, noise=2.0))
+    # Fields of one beat, one beat before the period ends and then the first one at the
+    # anchor, each grid with an in_sosf that agrees. The switch from P + L = 160 to 132
+    # drains, and the grid starts at the next in_sosf, by when the buffer is empty.
+    single = make_config(128, 4, first=124, code_log2=2, code_x=3, code_y=1)
+    scenario.commit(single)
+    scenario.send(marked(symbols(single, 3 * spacing + 1, 1024, channel, rng, noise=2.0,
+                                 start=-spacing * LANES), 0, spacing, 2 * spacing))
+    single = make_config(128, 4, first=0, code_log2=2, code_x=3, code_y=1)
+    scenario.commit(single)
+    scenario.send(marked(symbols(single, 2 * spacing + 1, 1024, channel, rng, noise=2.0),
+                         0, spacing))
 
     # Restarts right after a field, so that fields complete on consecutive beats
     for _ in range(3):
-        scenario.send(symbols(single, 2 * 32 + 1, 1024, channel, rng, superframe=256, noise=2.0))
+        scenario.send(marked(symbols(single, spacing + 1, 1024, channel, rng, noise=2.0), 0))
+
+    # A first field 1,536 symbols after the anchor, so that a restart 1,024 symbols
+    # after the anchor falls inside the held span before the first field. The
+    # restarted grid then completes two fields, with an in_sosf that agrees between.
+    # P + L grows from 132 to 2,080, so the switch restarts at once.
+    late = make_config(2048, 32, first=1536, code_log2=3, code_x=1, code_y=6)
+    scenario.commit(late)
+    scenario.send(marked(symbols(late, spacing, 1024, channel, rng), 0))
+    model = scenario.model
+    assert model.grid.first == 1536 and model.anchor == model.count - spacing
+    fields = len(model.fields)
+    scenario.send(symbols(late, 2 * 512 - 100, 1024, channel, rng, superframe=2048, noise=2.0))
+    assert len(model.fields) == fields + 2, "the restarted grid did not complete two fields"
     scenario.settle()
     scenario.check_status()
     scenario.check_snapshot()
@@ -1250,10 +1291,58 @@ def test_mode():
     scenario.finish()
 
 
+def long_period():
+    # A period above 2,048 symbols, outside the supported range: the grid counters take
+    # all twelve bits of PERIOD, so fields start and in_sosf agrees at multiples of P, and
+    # the output is as specified while the buffer holds P + L + 184 symbols (block
+    # specification, grid and intervals). Position bit 9 of the period count is set only
+    # for such periods.
+    scenario = Scenario("longperiod", sosf_spacing=True)
+    rng = random.Random(12)
+    start(scenario)
+    H = [[0.96, 0.1 - 0.08j], [0.07j, 0.93]]
+    channel = rotating(H, 6000)
+    cfg = make_config(2800, 64, first=200, code_log2=4, code_x=5, code_y=10)
+    assert cfg.period + cfg.field + 184 <= 3072 and cfg.period // LANES - 1 >= 512
+    period = cfg.period // LANES
+    scenario.write(IRQ_EN, ST_OVERRUN)
+    scenario.commit(cfg)
+
+    # in_sosf at P and 2P agree and leave the grid running, one 306 beats later restarts it
+    scenario.send(marked(symbols(cfg, 2 * period + 306, 1024, channel, rng, noise=2.0),
+                         0, period, 2 * period))
+    assert scenario.model.anchor == 0 and len(scenario.model.fields) == 3
+    tail = (cfg.first + cfg.field) // LANES + 10
+    scenario.send(marked(symbols(cfg, 2 * period + tail, 1024, channel, rng, noise=2.0), 0))
+    assert len(scenario.model.fields) == 6
+    scenario.settle()
+    scenario.check_status()
+    scenario.check_snapshot()
+    scenario.resume()
+
+    # P + L above 3,072 symbols overflows the buffer; the outputs are not judged until rst_n
+    scenario.rst(0, 2100, checked=False)
+    scenario.wait_release(0, scenario.rst_release_count)
+    scenario.poll(STATUS, ST_RESET, 0)
+    oversize = make_config(3000, 128, first=0, code_log2=4, code_x=5, code_y=10)
+    scenario.commit(oversize)
+    scenario.send(marked(symbols(oversize, 900, 1024, channel, rng), 0))
+    scenario.settle()
+    scenario.read(STATUS, ST_OVERRUN | ST_ACTIVE, ST_OVERRUN | ST_ACTIVE | ST_RESET)
+    scenario.irq_wait(1, 4)
+    scenario.resume()
+    scenario.rst(0, 2900)
+    scenario.wait_release(0, scenario.rst_release_count)
+    scenario.poll(STATUS, ST_RESET, 0)
+    scenario.read(STATUS, 0, STATUS_MASK)
+    scenario.irq_wait(0, 8)
+    scenario.finish()
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for case in (workload, dr1, grid, resets, handshake, ahb, commit, drain, floor_case, arith,
-                 test_mode):
+                 test_mode, long_period):
         case()
 
 
