@@ -176,3 +176,5 @@ signoff: final views gds
 	$(MAKE) check-floorplan check-route checks xcheck-netlist
 	@status=$$(cat build/signoff/xpic.status); \
 	if [ "$$status" != 0 ]; then echo "sign-off verdict is not SIGNOFF PASS (exit status $$status)"; exit 1; fi
+include flow/notes.mk
+include flow/handoff.mk
