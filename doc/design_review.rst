@@ -66,3 +66,49 @@ C-3     A status clear also committed the shadow             ``COMMIT`` carries 
 C-4     The inverse of a held segment had several possible   The newest completed field before the segment's     ``test=grid``
         values.                                              end, identity after ``rst_n``
 ======  ===================================================  ==================================================  ==========================
+
+4. First full pass of the implementation
+========================================
+
+The repository was read at commit 03b360f, after the first whole sign-off
+had passed on run 17E's layout, and each finding below was shown on the
+documents, the constraints, the flow and the run records. The table gives
+each finding with its fix and the run or test that covers it.
+
+======  ========  ==============================================  ==============================================  ==========================================
+Id      Severity  Failing case                                    Fix                                             Cover
+======  ========  ==============================================  ==============================================  ==========================================
+R-1     high      ``make signoff`` ignored the command's exit     The own checks still run after the command,     run 22 failed the target on the record
+                  status, so SIGNOFF FAIL ended the target with   and the target then fails unless the exit       check (record 22)
+                  success.                                        status is 0
+R-2     high      Nothing showed that the committed files         ``make signoff`` in a clean clone with an       run 22: every stage equal to 17E's, all
+                  rebuild run 17E's passing layout.               empty build folder                              sign-off figures equal (record 22)
+R-3     medium    The routed stage misses setup by 0.676 ns and   Three floorplan trials: register fences by      open, ``route_setup`` in signoff/pending;
+                  only the ECO closes it.                         unit, a head select fence, the column gap       trials in record 25
+                                                                  closed. None met it
+R-4     medium    Global route overflows at 251 edges with the    As R-3; the overflow was traced to the head     open, ``route_overflow`` in
+                  layer adjustment at 0.05.                       select's multiplexers and buffer chains in      signoff/pending; record 25
+                                                                  the column gap
+R-5     low       A pending row called the locked cell ceiling a  Row and README sentence removed; the setting    commit e517837
+                  misstatement of the planned size.               is a ceiling above the estimate
+R-6     low       The grid bench run sent ``in_sosf`` every 384   The grid cases keep every ``in_sosf`` 1,024     ``test=grid``, the generator's spacing
+                  symbols, below the 1,024-symbol minimum.        symbols apart with the cases they had           assertion
+R-7     low       Mutants 24 and 98 survived.                     24: the specification states what a period      ``test=longperiod`` catches 24; 98 stays
+                                                                  above 2,048 does, and a run checks it. 98: the  a survivor (section 4.1)
+                                                                  h11 accumulator cannot come within 32,768 of
+                                                                  its limit
+======  ========  ==============================================  ==============================================  ==========================================
+
+4.1 Mutant 98
+-------------
+
+Mutant 98 holds the positive saturation term of the h11 accumulator's
+imaginary part at 1, which changes the result only within 32,768 of the
+28-bit limit (about 1.34 x 10^8). One beat adds at most 4 x 2,048, so the
+longest supported field of 512 symbols reaches about 2^20, and any field
+start reloads the accumulator, while the tracker's field counter ends a
+pilot run after about 256 beats whatever is programmed. No input of the
+block reaches the mutant, and the block is not changed to remove it. Six
+other bench runs (resets, handshake, drain, floor, arith and testmode)
+still place accepted ``in_sosf`` beats 128 or 256 symbols apart; they were
+not changed with the grid run.

@@ -38,6 +38,11 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 19   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        FAIL, stale row
 20   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        whole run, PASS
 21   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        make signoff, PASS
+22   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        clean clone, FAIL, record
+23   130,011             signoff  see 22     see 22     see 22  251       0      2,424,458        --record, see record 22
+25A  130,011             route    -1.824     -2,112.19  -0.072  20,000    n/a    2,462,961        not run
+25C  130,011             route    -0.857     -47.58     +0.038  823       n/a    2,421,520        not run
+25D  130,011             route    -0.475     -0.62      +0.039  1,791     n/a    2,402,093        not run
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -66,3 +71,11 @@ DEF of run 17 (``make early``, PARTIAL with no failure), which runs 17A
 to 17E share. Sign-off's ``--only slack,electrical,clocks`` on run 17A's
 final layout read setup at -0.108 ns on one endpoint (record 17). Hold is
 at the fast corner.
+
+Run 22 is ``make signoff`` from a clean clone of commit e517837, which
+rebuilt run 17E's layout bit for bit, and run 23 the sign-off with
+``--record`` on that build (``22_clean_rebuild.rst``). Runs 25A, 25C and
+25D are floorplan trials in scratch copies of the flow, judged at global
+route and not taken (``25_floorplan_trials.rst``); 25A and 25D give global
+route figures, 25C detailed route figures (scaled SPEF).
+
