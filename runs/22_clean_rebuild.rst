@@ -2,9 +2,9 @@
 .. 22_clean_rebuild.rst : make signoff from a clean checkout
 .. ===========================================================================
 
-==============================================
+===============================================
 Runs 22 and 23: make signoff from a clean clone
-==============================================
+===============================================
 
 1. Run
 ======
@@ -72,11 +72,21 @@ four-state on RTL and final netlist, scan shift through 16 chains and
 which is the failure that the signoff target now gives on a failed verdict
 (before commit e517837 it ignored the command's exit status).
 
-Run 23 is ``signoff run signoff/xpic.toml --record`` on the same build, which
-writes ``runs/signoff.csv`` afresh with ``die_aspect``. A first try ran
-beside a ``--release`` run and was killed by the kernel for lack of memory
-in the ``crossings`` check (two runs need more than the 47 GB); the
-``--release`` run was stopped and the record run started again alone.
+Run 23 is ``signoff run signoff/xpic.toml -j 8 --record`` on the same
+build, which wrote ``runs/signoff.csv`` afresh with ``die_aspect``. A first
+try ran beside a ``--release`` run and was killed by the kernel for lack of
+memory after the ``crossings`` check, so the ``--release`` run was stopped
+and the record run started again. It passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3447 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xpic: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures are run 22's (setup 0.009125 ns, hold 0.08837 ns, 170.61 mW,
+die 4,896,708 um2 at an aspect of 1.4999).
 
 3. Not run
 ==========

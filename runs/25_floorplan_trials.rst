@@ -2,9 +2,9 @@
 .. 25_floorplan_trials.rst : unit fences and the column gap at global route
 .. ===========================================================================
 
-==================================================
+====================================================
 Run 25: unit fences and the column gap, three trials
-==================================================
+====================================================
 
 1. Aim
 ======

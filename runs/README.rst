@@ -39,7 +39,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 20   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        whole run, PASS
 21   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        make signoff, PASS
 22   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        clean clone, FAIL, record
-23   130,011             signoff  see 22     see 22     see 22  251       0      2,424,458        --record, see record 22
+23   130,011             signoff  +0.009     0          +0.088  251       0      2,424,458        --record, PASS
 25A  130,011             route    -1.824     -2,112.19  -0.072  20,000    n/a    2,462,961        not run
 25C  130,011             route    -0.857     -47.58     +0.038  823       n/a    2,421,520        not run
 25D  130,011             route    -0.475     -0.62      +0.039  1,791     n/a    2,402,093        not run

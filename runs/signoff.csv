@@ -4,6 +4,7 @@ xpic,bench_msym_per_s,640
 xpic,cell_area_um2,2.42446e+06
 xpic,core_area_um2,4.79411e+06
 xpic,die_area_um2,4.89668e+06
+xpic,die_aspect,1.4999
 xpic,excepted_endpoints,6644
 xpic,exceptions,18
 xpic,hold_slack_ns,0.08837
