@@ -151,6 +151,12 @@ The inverse ``W = H^-1`` is formed as below. No multiplier is wider than
 9. Scale: ``z = 24 - u - v - w``. For ``z > 0``, ``W_ij = sat(14, rhu(P_ij, z))``;
    for ``z <= 0``, ``W_ij = sat(14, P_ij * 2^-z)``.
 
+The steps share eight multipliers, whose operands are selected by the
+inversion's stage register. Each multiplier has its own registered copy of
+the seven stage bits that select its operands, equal to them in every cycle
+(an assertion checks it in simulation), so that no stage bit drives the
+select gates of all sixteen operands.
+
 When the field is below the floor, its effective inverse is the previous
 effective inverse, and the status bit ``FLOOR`` is set. The effective
 inverse starts as the identity (``W11 = W22 = 2048``, the rest zero) at
@@ -314,6 +320,13 @@ side prefetches up to two words. Beats of a word not yet written are read
 from the staging register, so a held segment leaves without waiting for
 later input. The worst occupancy is ``P + L + 4 x 40 + 24 = 2,744``
 symbols of the 3,072.
+
+The head's source (a prefetched word, the staged word or a beat under
+construction) and its beat are decided one edge ahead from the pointers'
+next values and held in a registered one-hot select, one copy for each
+lane, so that the head multiplexers start at registers; the decision is the
+same in every cycle as one made from the present pointers, which an
+assertion checks in simulation. Head valid is registered the same way.
 
 The read data register of each macro is placed at its ``A_DOUT`` pins with
 no logic between, because the macro's clock-to-output is 5.3 ns of the

@@ -253,22 +253,129 @@ module xpic_dbuf
   logic               head_in_prefetch;
   logic               head_in_stage;
   logic               head_in_build;
-  logic [WORD_W-1:0]  head_slot_word;
 
   assign landed_ahead     = landed - head_word;
   assign head_in_prefetch = ~landed_ahead[INDEX_W-1] & (landed_ahead != '0);
   assign head_in_stage    = (head_word + 1'b1 == write_word);
   assign head_in_build    = (head_word == write_word) & (head_phase < write_phase);
-  assign head_valid       = head_in_prefetch | head_in_stage | head_in_build;
-  assign head_slot_word   = prefetch_word[head_word[0]];
 
+  // Registered head select
+  // The source of the head is decided one edge ahead, from the next values
+  // of the pointers, so that the head multiplexers start at registers and
+  // not at the pointer arithmetic. The decision equals the one above in
+  // every cycle, which the assertion below checks in simulation; at reset
+  // all pointers are zero, which selects beat 0 under construction. Each lane
+  // has its own copy of the one-hot select, so that a copy fans out only to
+  // the multiplexers of its own lane and its own three macros.
+  localparam int SOURCES = 2 * WORD_BEATS + WORD_BEATS + WORD_BEATS - 1;
+
+  logic [INDEX_W-1:0] landed_next;
+  logic [INDEX_W-1:0] head_word_next;
+  logic [1:0]         head_phase_next;
+  logic [INDEX_W-1:0] write_word_next;
+  logic [1:0]         write_phase_next;
+  logic [INDEX_W-1:0] landed_ahead_next;
+  logic               in_prefetch_next;
+  logic               in_stage_next;
+  logic               in_build_next;
+  logic [SOURCES-1:0] select_next;
+
+  assign landed_next      = return_fetch ? landed + 1'b1 : landed;
+  assign head_word_next   = (pop_take & (head_phase == 2'(WORD_BEATS - 1))) ? head_word + 1'b1 : head_word;
+  assign head_phase_next  = (pop_take & (head_phase == 2'(WORD_BEATS - 1))) ? 2'd0 :
+                            pop_take ? head_phase + 1'b1 : head_phase;
+  assign write_word_next  = word_done ? write_word + 1'b1 : write_word;
+  assign write_phase_next = word_done ? 2'd0 : push_take ? write_phase + 1'b1 : write_phase;
+
+  assign landed_ahead_next = landed_next - head_word_next;
+  assign in_prefetch_next  = ~landed_ahead_next[INDEX_W-1] & (landed_ahead_next != '0);
+  assign in_stage_next     = (head_word_next + 1'b1 == write_word_next);
+  assign in_build_next     = (head_word_next == write_word_next) & (head_phase_next < write_phase_next);
+
+  // Sources in order: slot 0 beats 0 to 2, slot 1 beats 0 to 2, staged word
+  // beats 0 to 2, then the beats under construction 0 and 1
   always_comb begin
-    if (head_in_prefetch) begin
-      head_data = head_slot_word[BEAT_W*head_phase +: BEAT_W];
-    end else if (head_in_stage) begin
-      head_data = stage_word[BEAT_W*head_phase +: BEAT_W];
+    select_next = '0;
+    for (int k = 0; k < WORD_BEATS; k++) begin
+      select_next[k]                  = in_prefetch_next & ~head_word_next[0] & (head_phase_next == 2'(k));
+      select_next[WORD_BEATS + k]     = in_prefetch_next &  head_word_next[0] & (head_phase_next == 2'(k));
+      select_next[2 * WORD_BEATS + k] = ~in_prefetch_next & in_stage_next & (head_phase_next == 2'(k));
+    end
+    for (int b = 0; b < WORD_BEATS - 1; b++) begin
+      select_next[3 * WORD_BEATS + b] = ~in_prefetch_next & ~in_stage_next & (head_phase_next[0] == 1'(b));
+    end
+  end
+
+  logic valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
     end else begin
-      head_data = build_beat[head_phase[0]];
+      valid_q <= in_prefetch_next | in_stage_next | in_build_next;
+    end
+  end
+
+  assign head_valid = valid_q;
+
+  // The registered decision equals the one from the present pointers. After
+  // a reset exactly one select bit is set in every cycle, so a select of
+  // all zeros is the state before the first reset, which is not judged; a
+  // valid head with no select fails.
+  logic [SOURCES-1:0] select_now;
+
+  assign select_now = {
+    ~head_in_prefetch & ~head_in_stage &  head_phase[0],
+    ~head_in_prefetch & ~head_in_stage & ~head_phase[0],
+    ~head_in_prefetch &  head_in_stage & (head_phase == 2'd2),
+    ~head_in_prefetch &  head_in_stage & (head_phase == 2'd1),
+    ~head_in_prefetch &  head_in_stage & (head_phase == 2'd0),
+     head_in_prefetch &  head_word[0]  & (head_phase == 2'd2),
+     head_in_prefetch &  head_word[0]  & (head_phase == 2'd1),
+     head_in_prefetch &  head_word[0]  & (head_phase == 2'd0),
+     head_in_prefetch & ~head_word[0]  & (head_phase == 2'd2),
+     head_in_prefetch & ~head_word[0]  & (head_phase == 2'd1),
+     head_in_prefetch & ~head_word[0]  & (head_phase == 2'd0)};
+
+  for (genvar l = 0; l < LANES; l++) begin : g_head
+    (* keep *) logic [SOURCES-1:0] select;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select <= SOURCES'(1) << (3 * WORD_BEATS);
+      end else begin
+        select <= select_next;
+      end
+    end
+
+    always_comb begin
+      head_data[LANE_W*l +: LANE_W] = '0;
+      for (int k = 0; k < WORD_BEATS; k++) begin
+        head_data[LANE_W*l +: LANE_W] |= {LANE_W{select[k]}}
+          & prefetch_word[0][BEAT_W*k + LANE_W*l +: LANE_W];
+        head_data[LANE_W*l +: LANE_W] |= {LANE_W{select[WORD_BEATS + k]}}
+          & prefetch_word[1][BEAT_W*k + LANE_W*l +: LANE_W];
+        head_data[LANE_W*l +: LANE_W] |= {LANE_W{select[2 * WORD_BEATS + k]}}
+          & stage_word[BEAT_W*k + LANE_W*l +: LANE_W];
+      end
+      for (int b = 0; b < WORD_BEATS - 1; b++) begin
+        head_data[LANE_W*l +: LANE_W] |= {LANE_W{select[3 * WORD_BEATS + b]}}
+          & build_beat[b][LANE_W*l +: LANE_W];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ((select == '0 && !valid_q) || select === select_now)
+          else $error("registered head select of lane %0d differs from the pointers", l);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (valid_q === (head_in_prefetch | head_in_stage | head_in_build))
+        else $error("registered head valid differs from the pointers");
     end
   end
 

@@ -250,33 +250,76 @@ module xpic_matinv
   logic signed [15:0]       tn [8];
   logic [15:0]              r1;
 
-  // The selects are one-hot, so the operands are an AND-OR of the sources
+  // Operand selects
+  // Each multiplier has its own copy of the seven stage bits that select its
+  // operands, taken on the same edge as the stage register from the same
+  // inputs, so that a stage bit drives eight registers and not the select
+  // gates of all sixteen operands. The copies equal the stage bits in every
+  // cycle, which the assertion below checks in simulation.
+  localparam int SELECTS = 7;
+  localparam int SELECT_CYCLE [SELECTS] = '{GAIN_LOW_CYCLE, GAIN_HIGH_CYCLE, DET_CYCLE,
+                                            FIRST_CYCLE, SECOND_CYCLE, THIRD_CYCLE, SCALE_CYCLE};
+
+  logic [LATENCY-1:0] stage_input;
+
+  assign stage_input = {stage[LATENCY-1:1], launch};
+
+  logic [SELECTS-1:0] stage_select;
+
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
+    for (int j = 0; j < SELECTS; j++) begin
+      stage_select[j] = stage[SELECT_CYCLE[j]];
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_operand
+    (* keep *) logic [SELECTS-1:0] select;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select <= '0;
+      end else begin
+        for (int j = 0; j < SELECTS; j++) begin
+          select[j] <= stage_input[SELECT_CYCLE[j] - 1];
+        end
+      end
+    end
+
+    // Unknown state before the first reset is not judged, so only a known
+    // difference fails
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ((select ^ stage_select) == '0 || $isunknown({select, stage_select}))
+          else $error("operand select copy %0d differs from the stage", k);
+      end
+    end
+
+    // The selects are one-hot, so the operands are an AND-OR of the sources
+    always_comb begin
       operand_a[k] = '0;
       operand_b[k] = '0;
 
-      operand_a[k] |= {MUL_W{stage[GAIN_LOW_CYCLE]}} & MUL_W'(capture_acc[k][LOW_W-1:0]);
-      operand_b[k] |= {MUL_W{stage[GAIN_LOW_CYCLE]}} & MUL_W'(capture_mant);
+      operand_a[k] |= {MUL_W{select[0]}} & MUL_W'(capture_acc[k][LOW_W-1:0]);
+      operand_b[k] |= {MUL_W{select[0]}} & MUL_W'(capture_mant);
 
-      operand_a[k] |= {MUL_W{stage[GAIN_HIGH_CYCLE]}} & MUL_W'($signed(running_high[k]));
-      operand_b[k] |= {MUL_W{stage[GAIN_HIGH_CYCLE]}} & MUL_W'(running_mant);
+      operand_a[k] |= {MUL_W{select[1]}} & MUL_W'($signed(running_high[k]));
+      operand_b[k] |= {MUL_W{select[1]}} & MUL_W'(running_mant);
 
-      operand_a[k] |= {MUL_W{stage[DET_CYCLE]}} & MUL_W'(det_left[k]);
-      operand_b[k] |= {MUL_W{stage[DET_CYCLE]}} & MUL_W'(det_right[k]);
+      operand_a[k] |= {MUL_W{select[2]}} & MUL_W'(det_left[k]);
+      operand_b[k] |= {MUL_W{select[2]}} & MUL_W'(det_right[k]);
 
       // Squares on the first two, adj Dn.re on the rest
-      operand_a[k] |= {MUL_W{stage[FIRST_CYCLE]}} & (k == 0 ? MUL_W'(dn_re) : k == 1 ? MUL_W'(dn_im) : MUL_W'(adj[k]));
-      operand_b[k] |= {MUL_W{stage[FIRST_CYCLE]}} & (k == 1 ? MUL_W'(dn_im) : MUL_W'(dn_re));
+      operand_a[k] |= {MUL_W{select[3]}} & (k == 0 ? MUL_W'(dn_re) : k == 1 ? MUL_W'(dn_im) : MUL_W'(adj[k]));
+      operand_b[k] |= {MUL_W{select[3]}} & (k == 1 ? MUL_W'(dn_im) : MUL_W'(dn_re));
 
-      operand_a[k] |= {MUL_W{stage[SECOND_CYCLE]}} & MUL_W'(adj[k]);
-      operand_b[k] |= {MUL_W{stage[SECOND_CYCLE]}} & MUL_W'(dn_im);
+      operand_a[k] |= {MUL_W{select[4]}} & MUL_W'(adj[k]);
+      operand_b[k] |= {MUL_W{select[4]}} & MUL_W'(dn_im);
 
-      operand_a[k] |= {MUL_W{stage[THIRD_CYCLE] && k < 2}} & MUL_W'(adj[k]);
-      operand_b[k] |= {MUL_W{stage[THIRD_CYCLE] && k < 2}} & MUL_W'(dn_re);
+      operand_a[k] |= {MUL_W{select[5] && k < 2}} & MUL_W'(adj[k]);
+      operand_b[k] |= {MUL_W{select[5] && k < 2}} & MUL_W'(dn_re);
 
-      operand_a[k] |= {MUL_W{stage[SCALE_CYCLE]}} & MUL_W'(tn[k]);
-      operand_b[k] |= {MUL_W{stage[SCALE_CYCLE]}} & MUL_W'(r1);
+      operand_a[k] |= {MUL_W{select[6]}} & MUL_W'(tn[k]);
+      operand_b[k] |= {MUL_W{select[6]}} & MUL_W'(r1);
     end
   end
 
