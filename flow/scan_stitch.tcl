@@ -157,9 +157,29 @@ for {set i 1} {$i <= $clk_chains} {incr i} {
   lappend reserved $found
 }
 
-set ends {}
+# Each chain's head is an ungated flop, taken from the whole order nearest
+# the chain's start, since a stretch of gated registers can fill a chain
+set ends      {}
 foreach k $reserved {
   lappend ends [lindex $clk_order $k]
+}
+set heads {}
+for {set i 0} {$i < $clk_chains} {incr i} {
+  set target [expr {$i * $clk_count / $clk_chains}]
+  set found  -1
+  for {set step 0} {$step < $clk_count && $found < 0} {incr step} {
+    foreach k [list [expr {$target + $step}] [expr {$target - $step}]] {
+      if {$k >= 0 && $k < $clk_count && $k ni $reserved && [ungated [lindex $clk_order $k]]} {
+        set found $k
+        break
+      }
+    }
+  }
+  if {$found < 0} {
+    error "fewer than $clk_chains ungated clk flops are left for the chain heads"
+  }
+  lappend reserved $found
+  lappend heads [lindex $clk_order $found]
 }
 set rest {}
 for {set k 0} {$k < $clk_count} {incr k} {
@@ -173,7 +193,7 @@ set chains     {}
 for {set i 0} {$i < $clk_chains} {incr i} {
   set from [expr {$i * $rest_count / $clk_chains}]
   set to   [expr {($i + 1) * $rest_count / $clk_chains - 1}]
-  lappend chains [concat [head_clear [lrange $rest $from $to]] [list [lindex $ends $i]]]
+  lappend chains [concat [list [lindex $heads $i]] [lrange $rest $from $to] [list [lindex $ends $i]]]
 }
 lappend chains [head_clear [end_clear [serpentine $flops(hclk)]]]
 
