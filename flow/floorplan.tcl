@@ -158,12 +158,16 @@ set column_x [list \
   [snap [expr {$west_strip + $macro_w + $column_gap}] $site_width 0]]
 set pair_step [expr {2 * $macro_h + $pin_channel + $pair_gap}]
 
+# Macro m holds lane m mod 4 of beat m / 4. Each pair holds one beat's
+# lanes 0 and 1 (west column) or 2 and 3 (east column), so the head select
+# of a lane draws from the three channels of one column only
 set channels {}
-set index    -1
 foreach name $macros {
-  incr index
-  set column [expr {$index / 6}]
-  set pair   [expr {($index % 6) / 2}]
+  if {![regexp {g_sram\\?\[([0-9]+)\\?\]} $name -> index]} {
+    error "macro $name has no index"
+  }
+  set column [expr {($index % 4) / 2}]
+  set pair   [expr {$index / 4}]
   set upper  [expr {$index % 2}]
   set x      [lindex $column_x $column]
   set y      [snap [expr {$core_ly + $pair * $pair_step + $upper * ($macro_h + $pin_channel)}] $row_height $core_ly]
@@ -181,6 +185,11 @@ if {$macro_block_ux >= $keepout_lx || $macro_block_uy >= $core_uy} {
 }
 
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# The gap between the macro columns is the only way upright past the macros
+# below Metal5, so it is kept for wires: no cell is placed in it
+create_blockage -region [list [expr {[lindex $column_x 0] + $macro_w}] $core_ly \
+  [lindex $column_x 1] $macro_block_uy]
 
 # Only the macros' registers and their hold buffers belong in a pin channel,
 # so its middle is kept from the placer and left to repair buffers
