@@ -39,6 +39,34 @@ proc read_corner_spefs {spef} {
   }
 }
 
+# Estimated wires get the same factors, corner by corner, so that repair on
+# global routes aims at the slack that the extracted wires will give. The
+# platform's values are read from its file and applied to every corner, then
+# each layer's capacitance is set again for the two corners.
+proc read_scaled_wire_rc {platform} {
+  source $platform/setRC.tcl
+  set in [open $platform/setRC.tcl]
+  set lines [split [read $in] "\n"]
+  close $in
+  set scaled 0
+  foreach line $lines {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer res cap]} {
+      foreach {corner factor} {slow 1.12 fast 0.88} {
+        set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $factor}]
+      }
+      incr scaled
+    } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> kind res cap]} {
+      foreach {corner factor} {slow 1.12 fast 0.88} {
+        set_wire_rc -corner $corner $kind -resistance $res -capacitance [expr {$cap * $factor}]
+      }
+      incr scaled
+    }
+  }
+  if {$scaled < 7} {
+    error "read_scaled_wire_rc: only $scaled layer and wire values found in $platform/setRC.tcl"
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Clock routing layers
 # ---------------------------------------------------------------------------

@@ -11,7 +11,7 @@ read_db $build/cts/$design.odb
 
 # The port budgets count from the mean register arrival, so the constraints
 # are read once the wires have values
-source $platform/setRC.tcl
+read_scaled_wire_rc $platform
 estimate_parasitics -placement
 read_constraints
 
