@@ -446,8 +446,15 @@ below.
 * Every timing, power and insertion delay figure rests on the kit's SRAM
   Liberty at each corner, among them the clock-to-output of 5.3 ns of the
   6.25 ns period at the slow corner.
-* The kit's extra DRC rules and its density rules were not run, and the
-  current layout holds no metal fill.
+* The kit's extra DRC rules were not run. The GDS carries the block's own
+  metal fill on Metal1 to TopMetal1 (datatype 22) inside the outline and
+  outside the keep-out, and nothing on TopMetal2. The kit's density rules
+  are run on it and fail on Metal2, Metal3 and Metal5 global density and on
+  the Metal2 and Metal3 800 um windows next to the keep-out, and on
+  TopMetal2, which is the chip's (figures in the README and the pending
+  list). The chip's fill must keep out of the block and its keep-out, and
+  the chip's own density rules judge the whole die. The fill's capacitance
+  is not in the SPEF or the timing views.
 * The Liberty views are for the slow and fast corners only. They are
   written without the ports' driving cells, and they leave out path
   exceptions given with ``-through`` or ``-to``, so they can be tighter

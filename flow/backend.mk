@@ -67,8 +67,15 @@ views: $(BUILD)/final/$(DESIGN)_slow.lib $(BUILD)/final/$(DESIGN)_fast.lib $(BUI
 # GDS and picture
 # ---------------------------------------------------------------------------
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py
+$(BUILD)/final/$(DESIGN)_unfilled.gds: $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(DESIGN) --out $@ > $(@D)/merge_gds.log 2>&1
+
+# Chip-level fill stays out of the block, so the block carries its own
+KEEPOUT_SIZE := $(shell awk '$$2 == "keepout_size" {print $$3}' flow/settings.tcl)
+FILL_THREADS ?= 4
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN)_unfilled.gds scripts/fill_gds.py flow/settings.tcl
+	$(PYTHON_EXE) scripts/fill_gds.py --gds $< --top $(DESIGN) --keepout $(KEEPOUT_SIZE) --threads $(FILL_THREADS) --out $@ > $(@D)/fill_gds.log 2>&1
 
 gds: $(BUILD)/final/$(DESIGN).gds
 

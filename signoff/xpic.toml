@@ -22,6 +22,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # leaves them out, as a release of a block over 10,000 cells does.
 [decks]
 extra_rules = false
+density     = true   # the block's GDS carries its own metal fill, since chip fill stays out of it
 
 [[mode]]
 name = "func"
