@@ -43,8 +43,10 @@ estimate_parasitics -global_routing
 
 # The kit's slew limit of 2.5 ns lets long wires hang on weak drivers, whose
 # delay then swings with the extraction corner, so repair keeps well inside
-# the limits
-set slew_margin 40
+# the limits. At a margin of 40% (1.5 ns) the last routed path of trial K ran
+# through four nets of 0.6 to 1.1 ns slew; at 75% (0.625 ns) the routed stage
+# met setup (record 27, trial L).
+set slew_margin 75
 set cap_margin  20
 
 global_route -start_incremental
