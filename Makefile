@@ -172,9 +172,9 @@ SIGNOFF_FLAGS ?=
 
 signoff: final views gds
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/xpic.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/xpic; echo $$? > build/signoff/xpic.status
+	{ $(SIGNOFF) run signoff/xpic.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/xpic; echo $$? > build/signoff/xpic.status; } 2>&1 | tee build/signoff/xpic.log
 	$(MAKE) check-floorplan check-route checks xcheck-netlist
-	@status=$$(cat build/signoff/xpic.status); \
-	if [ "$$status" != 0 ]; then echo "sign-off verdict is not SIGNOFF PASS (exit status $$status)"; exit 1; fi
+	@status=$$(cat build/signoff/xpic.status); verdict=$$(tail -n 1 build/signoff/xpic.log); \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "sign-off verdict is not SIGNOFF PASS (exit status $$status): $$verdict"; exit 1;; esac
 include flow/notes.mk
 include flow/handoff.mk
