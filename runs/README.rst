@@ -43,6 +43,14 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 25A  130,011             route    -1.824     -2,112.19  -0.072  20,000    n/a    2,462,961        not run
 25C  130,011             route    -0.857     -47.58     +0.038  823       n/a    2,421,520        not run
 25D  130,011             route    -0.475     -0.62      +0.039  1,791     n/a    2,402,093        not run
+27E  130,193 (new)       route    -3.273     -41.21     +0.043  370       0      2,401,179        not run
+27F  130,193 (new)       route    -0.823     -2.06      +0.062  214       0      2,366,812        not run
+27G  130,193 (new)       route    -0.132     -9.29      +0.036  97        0      2,390,247        not run
+27H  130,193 (new)       route    -0.229     -1.81      +0.014  19        0      2,408,632        not run
+27J  130,193 (new)       route    -0.183     -0.26      +0.047  1         0      2,422,850        not run
+27K  130,193 (new)       route    -0.124     -0.12      +0.052  2         0      2,418,475        not run
+27L  130,193 (new)       route    +0.017     0          +0.057  3         0      2,441,210        not run
+27M  130,193 (new)       route    -0.188     -0.30      +0.055  1         0      2,456,405        not run
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -78,4 +86,12 @@ rebuilt run 17E's layout bit for bit, and run 23 the sign-off with
 25D are floorplan trials in scratch copies of the flow, judged at global
 route and not taken (``25_floorplan_trials.rst``); 25A and 25D give global
 route figures, 25C detailed route figures (scaled SPEF).
+
+Runs 27E to 27M are trials of the registered head select and operand
+select copies (RTL commit 4314aa1) with a new macro order, a blocked and
+widened column gap, wider pin channels, scaled wire estimates and a
+tighter slew target for repair, each built to detailed routing in a
+scratch copy of the flow (``27_head_select_and_macro_order.rst``). Their
+figures are the routed stage's, before the ECO, on the scaled SPEF; trial
+L's flow was taken.
 
