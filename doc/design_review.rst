@@ -79,16 +79,18 @@ each finding with its fix and the run or test that covers it.
 Id      Severity  Failing case                                    Fix                                             Cover
 ======  ========  ==============================================  ==============================================  ==========================================
 R-1     high      ``make signoff`` ignored the command's exit     The own checks still run after the command,     run 22 failed the target on the record
-                  status, so SIGNOFF FAIL ended the target with   and the target then fails unless the exit       check (record 22)
-                  success.                                        status is 0
+                  status, so SIGNOFF FAIL ended the target with   and the target then fails unless the verdict    check (record 22); the verdict test was
+                  success.                                        line is SIGNOFF PASS (OPEN exits 0 too)         seen to fail on an OPEN line
 R-2     high      Nothing showed that the committed files         ``make signoff`` in a clean clone with an       run 22: every stage equal to 17E's, all
                   rebuild run 17E's passing layout.               empty build folder                              sign-off figures equal (record 22)
-R-3     medium    The routed stage misses setup by 0.676 ns and   Three floorplan trials: register fences by      open, ``route_setup`` in signoff/pending;
-                  only the ECO closes it.                         unit, a head select fence, the column gap       trials in record 25
-                                                                  closed. None met it
-R-4     medium    Global route overflows at 251 edges with the    As R-3; the overflow was traced to the head     open, ``route_overflow`` in
-                  layer adjustment at 0.05.                       select's multiplexers and buffer chains in      signoff/pending; record 25
-                                                                  the column gap
+R-3     medium    The routed stage misses setup by 0.676 ns and   Registered head select, one copy per lane,      closed: trial 27L +0.017 ns before the
+                  only the ECO closes it.                         and operand select copies (RTL); macros by      ECO (record 27), rebuilt by run 28;
+                                                                  beat and lane; gap blocked and 60 um; 90 um     record 25's three trials missed it
+                                                                  channels; wires scaled per corner and 0.625
+                                                                  ns slew at the repair on global routes
+R-4     medium    Global route overflows at 251 edges with the    As R-3; the gap went from 156 overflowed        open, ``route_overflow`` in
+                  layer adjustment at 0.05.                       edges to none                                   signoff/pending: 3 edges under TopMetal1
+                                                                                                                  stripes (record 27)
 R-5     low       A pending row called the locked cell ceiling a  Row and README sentence removed; the setting    commit e517837
                   misstatement of the planned size.               is a ceiling above the estimate
 R-6     low       The grid bench run sent ``in_sosf`` every 384   The grid cases keep every ``in_sosf`` 1,024     ``test=grid``, the generator's spacing
