@@ -61,6 +61,9 @@ J      H's tree, estimated wires scaled per corner for the route stage's repair
 K      J with pin channels 80 to 90 um (a new build from the floorplan)
 L      K's tree, repair on global routes to 75% slew margin (0.625 ns) from 40%
 M      L with repair_timing's setup margin at 0.15 ns on global routes
+P      L with the grid's stacks from TopMetal1 to the Metal1 rails cut to two
+       columns of vias (``add_pdn_connect -max_columns 2``), a new build from
+       the grid
 =====  =============================================================================
 
 3. Figures
@@ -78,6 +81,7 @@ J      +0.306     +0.074  -0.156 (-0.16)         1         -0.183 (-0.26)       
 K      +0.348     +0.158  -0.105 (-7.00)         2         -0.124 (-0.12)          1      +0.052
 L      +0.348     +0.158  -0.113 (-9.56)         3         +0.017 (0.00)           0      +0.057
 M      +0.348     +0.158  -0.242 (-62.31)        1         -0.188 (-0.30)          2      +0.055
+P      +0.347     +0.150  +0.001 (0.00)          3         -0.290 (-0.29)          1      +0.063
 =====  =========  ======  =====================  ========  ======================  =====  ========
 
 \* run 22's hold figure is sign-off's; the others are the routed stage's.
@@ -132,6 +136,16 @@ east region and the north band (capacity 2 to 4 tracks there).
 M: a setup margin on top of L made repair add more and the routed stage
 missed by 0.188 ns; not taken.
 
+P: with the stacks under the TopMetal1 stripes cut from 14 to 2 columns
+of vias (they had blocked the upright tracks of Metal2 to Metal5 across
+each 6 um stripe at every rail), the three edges under the stripes cleared
+and global route met setup with the scaled wires (+0.001 ns), but three
+other edges, at the north mouth of the column gap (x 986 to 994 um, y
+1,008 to 1,030 um), overflowed by one track each, from prefetch and
+repair buffer nets. The routed stage missed by 0.290 ns on one end (the
+lane 3 select copy to ``lane_data[147]``). Not taken, since its routed
+stage missed and the overflow count stayed at 3.
+
 Trials F, G (as H's blockage), H, J, K and L were taken into the flow
 (commits 5ddaed9, 9774648 and c51568f). ``make signoff`` from a clean clone
 of the result is run 28.
@@ -159,8 +173,10 @@ survivor 98 as before; latency 29 cycles and 640 Msymbol/s are unchanged.
 Global route does not end with no overflow (3 edges in L). All three
 edges lie under TopMetal1 supply stripes (VDD at x 633.52 and 2,283.52 um,
 VSS at 2,483.52 um, each 6 um wide), where the via stacks from the stripes
-down to the Metal1 rails leave 2 to 4 upright tracks in a gcell. A grid
-whose stripes reach the rails through fewer or narrower stacks was not
-tried, and the nets were not traced one by one. The select copies' input paths and
+down to the Metal1 rails leave 2 to 4 upright tracks in a gcell. Narrower
+stacks (trial P) moved the three edges to the gap's north mouth, so
+three attempts (record 25, trials F to L, trial P) have missed the aim,
+and ``route_overflow`` stays in signoff/pending. The nets were not traced
+one by one. The select copies' input paths and
 the lane data paths into the apply lanes hold the least margin after
 routing; no useful skew was tried.

@@ -51,6 +51,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 27K  130,193 (new)       route    -0.124     -0.12      +0.052  2         0      2,418,475        not run
 27L  130,193 (new)       route    +0.017     0          +0.057  3         0      2,441,210        not run
 27M  130,193 (new)       route    -0.188     -0.30      +0.055  1         0      2,456,405        not run
+27P  130,193 (new)       route    -0.290     -0.29      +0.063  3         0      2,437,242        not run
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -87,10 +88,10 @@ rebuilt run 17E's layout bit for bit, and run 23 the sign-off with
 route and not taken (``25_floorplan_trials.rst``); 25A and 25D give global
 route figures, 25C detailed route figures (scaled SPEF).
 
-Runs 27E to 27M are trials of the registered head select and operand
+Runs 27E to 27P are trials of the registered head select and operand
 select copies (RTL commit 4314aa1) with a new macro order, a blocked and
 widened column gap, wider pin channels, scaled wire estimates and a
-tighter slew target for repair, each built to detailed routing in a
+tighter slew target for repair and narrower grid stacks, each built to detailed routing in a
 scratch copy of the flow (``27_head_select_and_macro_order.rst``). Their
 figures are the routed stage's, before the ECO, on the scaled SPEF; trial
 L's flow was taken.
