@@ -18,9 +18,11 @@ the AHB-Lite register file. Functions, ports and registers are given in the
 block specification and the interface specification.
 
 The figures measured on a layout in this document come from the current
-layout, that of run 17E, which sign-off run 21 (commit fce0b4d) passed
-together with the project's own checks. Run 21 was not a release run, and its
-report says so. The clock insertion delays were measured on the same layout
+layout, that of run 28, built by ``make signoff`` from a clean clone of
+commit d22682e. Its sign-off verdict was SIGNOFF FAIL, on the record alone
+(two figures had moved from the previous layout's record, and the record
+was renewed afterwards), with the kit's density rules open and every other
+check and the project's own checks passed. Run 28 was not a release run. The clock insertion delays were measured on the same layout
 with ``flow/clock_report.tcl`` (``make clock-report``), and the abstract,
 Liberty views and parasitics described are the final stage's views of the
 same layout. Every measured figure will be replaced by that of the release
@@ -59,13 +61,13 @@ Edge   Layer   Ports, in order                                                 F
 West   Metal3  ``in_valid``, ``in_sosf``, ``in_data[0]`` to ``in_data[191]``   y 496.02 to 1,310.82    4.2
 East   Metal3  ``out_valid``, ``out_sosf``, ``out_data[0]`` to                 y 330.12 to 1,765.68    about 7.4
                ``out_data[191]``
-North  Metal2  ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_haddr[0..11]``,      x 735.84 to 1,196.64    4.8
+North  Metal2  ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_haddr[0..11]``,      x 745.92 to 1,206.72    4.8
                ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``,
                ``ahb_hprot``, ``ahb_hwdata[0..31]``, ``ahb_hready``,
                ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[0..31]``,
                ``irq``
 North  Metal2  ``clk``, ``rst_n``                                              x 1,350.24, 1,359.84    9.6
-South  Metal2  ``test_mode``, ``scan_en``, then ``scan_in[k]`` and             x 1,612.80 to 2,380.32  about 23.3
+South  Metal2  ``test_mode``, ``scan_en``, then ``scan_in[k]`` and             x 1,632.96 to 2,380.32  about 22.6
                ``scan_out[k]`` in pairs for k = 0 to 15
 =====  ======  ==============================================================  ======================  ==========
 
@@ -106,26 +108,24 @@ The block has one supply ``VDD`` and one ground ``VSS``, both at the core
 voltage (1.2 V nominal, 1.08 V at the slow corner and 1.32 V at the fast
 corner). The SRAM array supply is joined to ``VDD`` inside the block. The
 pins are the TopMetal1 stripes of the block's grid, 6 um wide and upright,
-31 shapes for each net, as listed below.
+27 shapes for ``VDD`` and 31 for ``VSS``, as listed below.
 
 =====  ==============================  ======================================================
 Net    Stripes (x of the west edge)    Extent
 =====  ==============================  ======================================================
 VDD    83.52 + 100 k um, k = 0 to 26   y 11.12 to 1,795.72 um, from y 301.64 um for the three
                                        stripes east of x = 2,410.08 um
-VDD    958.52 um                       four pieces between the macro columns, from
-                                       y 11.12 to 1,013.67 um
 VSS    33.52 + 100 k um, k = 0 to 26   y 10.71 to 1,796.13 um, from y 301.64 um for the three
                                        stripes east of x = 2,410.08 um
-VSS    967.64 um                       four pieces between the macro columns, from
-                                       y 10.71 to 1,013.26 um
+VSS    972.20 um                       four pieces in the gap between the macro
+                                       columns, from y 10.71 to 1,040.13 um
 =====  ==============================  ======================================================
 
 The chip joins the stripes from horizontal TopMetal2 stripes of its own,
 with TopVia2 arrays at every crossing of a stripe of the same net. Every one
-of the 31 shapes of each net must be joined, because the drop of section 4.3
-was computed with all of them fed. The shortest piece is 128.96 um long
-(``VDD``, y 11.12 to 140.08 um), so a TopMetal2 pitch for each net of at
+of the shapes of each net must be joined, because the drop of section 4.3
+was computed with all of them fed. The shortest piece is 129.78 um long
+(``VSS``, y 10.71 to 140.49 um), so a TopMetal2 pitch for each net of at
 most 120 um crosses every piece. The chip's stripes stop at the keep-out's
 west edge below y = 300 um.
 
@@ -133,17 +133,17 @@ west edge below y = 300 um.
 ---------
 
 The power of one instance on the testbench workload, at the typical corner
-in the functional mode, was measured in sign-off run 21 as given below.
+in the functional mode, was measured in sign-off run 28 as given below.
 Glitch power is not counted.
 
 ===============================  ================
-Figure                           Run 21
+Figure                           Run 28
 ===============================  ================
-Total                            170.6 mW
+Total                            168.6 mW
 SRAMs                            51.0 mW
-Clock network                    21.9 mW
-Current from 1.2 V               142 mA
-Two instances                    341.2 mW
+Clock network                    22.1 mW
+Current from 1.2 V               141 mA
+Two instances                    337.2 mW
 ===============================  ================
 
 4.3 IR-drop budget
@@ -152,15 +152,15 @@ Two instances                    341.2 mW
 The block's share of the static IR-drop budget is 2.5% of the supply for
 each net, counted from its TopMetal1 pins to every cell and macro pin
 inside. The drop of the chip's grid up to those pins is not part of it and
-falls to the chip's own share. Sign-off run 21 computed the static drop at
-the power of section 4.2 with ideal supplies on the 31 pin shapes of each
-net, as given below.
+falls to the chip's own share. Sign-off run 28 computed the static drop at
+the power of section 4.2 with ideal supplies on the 27 pin shapes of
+``VDD`` and the 31 of ``VSS``, as given below.
 
 =====  ==========  ================================  ==========================
-Net    Limit       Measured, run 21                  Worst at
+Net    Limit       Measured, run 28                  Worst at
 =====  ==========  ================================  ==========================
-VDD    2.5%        0.146% (1.75 mV)                  x 31.65, y 332.47 um
-VSS    2.5%        0.139% (1.67 mV)                  x 2,405.87, y 245.45 um
+VDD    2.5%        0.142% (1.70 mV)                  x 13.64, y 1,095.88 um
+VSS    2.5%        0.112% (1.35 mV)                  x 2,693.72, y 1,546.23 um
 =====  ==========  ================================  ==========================
 
 5. Clocks
@@ -185,7 +185,7 @@ hclk   12.5 ns     0.375 ns            0.05 ns             40 ns (25 MHz), 0.375
 
 The insertion delay runs from the clock pin of the block to the clock pin of
 each register or SRAM. It was measured with ``flow/clock_report.tcl`` on the
-layout of run 17E, as signed off in run 21, in one session for each corner
+layout of run 28, in one session for each corner
 holding that corner's Liberty files alone, with the final stage's
 parasitics (the nominal extraction scaled by 1.12 at the slow corner and by
 0.88 at the fast corner, unscaled at the typical corner) and the functional
@@ -196,23 +196,23 @@ the derates are 0.95 and 1.05. The SRAM lead is the mean register arrival of
 ``clk`` less the SRAM clock pin's arrival. The figures in ns are given below.
 
 =======  ===========================  ===========================  ===========================  ======================
-Corner   clk registers (14,557)       SRAM clock pins (12)         hclk registers (477)         SRAM lead
+Corner   clk registers (14,658)       SRAM clock pins (12)         hclk registers (477)         SRAM lead
          min, mean, max               min, mean, max               min, mean, max               mean (least to most)
 =======  ===========================  ===========================  ===========================  ======================
-slow     2.737, 2.845, 3.112          2.159, 2.180, 2.206          1.107, 1.122, 1.134          0.665 (0.639 to 0.686)
-typical  1.694, 1.768, 1.915          1.326, 1.344, 1.363          0.689, 0.707, 0.716          0.424 (0.404 to 0.442)
-fast     1.127, 1.175, 1.268          0.871, 0.886, 0.902          0.464, 0.474, 0.479          0.288 (0.272 to 0.304)
+slow     2.573, 2.676, 2.838          1.940, 1.946, 1.950          1.006, 1.018, 1.062          0.730 (0.726 to 0.736)
+typical  1.618, 1.677, 1.776          1.204, 1.208, 1.214          0.628, 0.644, 0.670          0.469 (0.463 to 0.473)
+fast     1.089, 1.125, 1.195          0.797, 0.803, 0.810          0.412, 0.432, 0.448          0.323 (0.316 to 0.329)
 =======  ===========================  ===========================  ===========================  ======================
 
-Sign-off run 21 extracts the layout afresh with its own rules and read the
-mean register arrival of ``clk`` as 2.914, 1.838 and 1.244 ns and that of
-``hclk`` as 1.140, 0.728 and 0.497 ns at the slow, typical and fast corners,
-between 2% and 6% later than the table. The hand-off parasitics are the
+Sign-off run 28 extracts the layout afresh with its own rules and read the
+mean register arrival of ``clk`` as 2.777, 1.785 and 1.233 ns and that of
+``hclk`` as 1.040, 0.670 and 0.460 ns at the slow, typical and fast corners,
+between 2% and 10% later than the table. The hand-off parasitics are the
 final stage's, so the chip's timing will see the figures of the table.
 
-Run 21 also found the clock pin slew at the typical corner at most 68.7 ps
+Run 28 also found the clock pin slew at the typical corner at most 73.6 ps
 (limit 150 ps), and every register that a port launches or captures within
-0.100 ns of its clock's mean arrival (limit 0.5 ns), on all three corners.
+0.068 ns of its clock's mean arrival (limit 0.5 ns), on all three corners.
 
 5.3 Balancing the chip's tree
 -----------------------------
@@ -223,8 +223,8 @@ is part of the block and leads the registers on purpose (block
 specification, section 6.4), so it is no target for the chip. Note that the
 Liberty views give the block's clock tree paths as the earliest and the
 latest sink, and the earliest is an SRAM clock pin (``min_clock_tree_path``
-of ``clk`` 2.10 ns at the slow corner and the smallest input slew, against
-the latest register's 3.06 ns). A tool that balances to the Liberty's
+of ``clk`` 1.88 ns at the slow corner and the smallest input slew, against
+the latest register's 2.78 ns). A tool that balances to the Liberty's
 minimum, or to the middle of minimum and maximum, clocks the block early
 against its registers.
 
@@ -240,7 +240,7 @@ registers on average to the moment the data settles at the block's pin, and
 an output delay of 2.5 ns leaves the chip 2.5 ns from the block's pin to its
 capturing register, both with the chip's registers clocked at that mean
 arrival. At the slow corner, with the mean of section 5.2, an input must
-settle within 2.845 + 2.8 = 5.645 ns after the ``clk`` edge at the block's
+settle within 2.676 + 2.8 = 5.476 ns after the ``clk`` edge at the block's
 pin. The minimum delays of 0 ns mean that an input must not change before
 the mean arrival, and that the chip's register after an output must have
 its hold time covered by the chip's own path. The budgets are given below.
@@ -294,7 +294,7 @@ is in reset is answered with ERROR.
 
 ``hresetn`` drives the fabric registers directly, so the chip must release
 it from a register on ``hclk`` within the input budget of section 6. Its
-removal slack at the fast corner was +0.104 ns in run 21. With
+removal slack at the fast corner was +0.168 ns in run 28. With
 ``test_mode`` high the reset synchronizers are bypassed and both reset pins
 act on every register directly.
 
@@ -336,7 +336,7 @@ between the two clocks removes the bounds of the crossings.
 9.1 Scan chains
 ---------------
 
-The block holds 16 full-scan chains of 15,034 flops in all, stitched by
+The block holds 16 full-scan chains of 15,135 flops in all, stitched by
 location after placement. Chains 0 to 14 hold the ``clk`` registers and
 chain 15 the ``hclk`` registers. They shift at 25 MHz on both clocks, and
 the shift mode's constraints declare the two clocks at 40 ns with one
@@ -345,14 +345,14 @@ waveform, so one test clock may drive both. The chains are listed below.
 ===========  =====  ==========  ============================
 Chains       Clock  Flops       Pins
 ===========  =====  ==========  ============================
-0 to 14      clk    970 or 971  ``scan_in[k]``, ``scan_out[k]``
+0 to 14      clk    977 or 978  ``scan_in[k]``, ``scan_out[k]``
 15           hclk   477         ``scan_in[15]``, ``scan_out[15]``
 ===========  =====  ==========  ============================
 
 The first and last flop of every chain is clocked without a clock gate, the
 last flop has a reset, and no chain ends on the first stage of a
-synchronizer. Sign-off run 21 met the shift mode's setup by 15.995 ns at
-the slow corner and its hold by 0.088 ns at the fast corner, and the
+synchronizer. Sign-off run 28 met the shift mode's setup by 15.503 ns at
+the slow corner and its hold by 0.062 ns at the fast corner, and the
 project's scan check shifted through all 16 chains of the final netlist.
 
 9.2 Test-mode pins
@@ -382,7 +382,9 @@ patterns cannot set.
 
 The delay buffer holds twelve ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros of
 the kit, 596.48 x 118.78 um each, in two columns of three back-to-back pairs
-(x 349.92 to 946.40 um and 986.40 to 1,582.88 um, y 11.34 to 1,003.30 um).
+(x 349.92 to 946.40 um and 1,006.56 to 1,603.04 um, y 11.34 to 1,033.54 um).
+Pair b holds beat b of the buffer word, the west column lanes 0 and 1 and
+the east column lanes 2 and 3.
 Their pins are tied or driven as below.
 
 =========================================  ===============================================
@@ -449,9 +451,9 @@ below.
 * The kit's extra DRC rules were not run. The GDS carries the block's own
   metal fill on Metal1 to TopMetal1 (datatype 22) inside the outline and
   outside the keep-out, and nothing on TopMetal2. The kit's density rules
-  are run on it and fail on Metal2, Metal3 and Metal5 global density and on
-  the Metal2 and Metal3 800 um windows next to the keep-out, and on
-  TopMetal2, which is the chip's (figures in the README and the pending
+  are run on it and, in run 28, fail on Metal2, Metal3 and Metal4 global
+  density and on the Metal2, Metal3 and Metal4 800 um windows (14, 6 and 3
+  windows), and on TopMetal2, which is the chip's (figures in the README and the pending
   list). The chip's fill must keep out of the block and its keep-out, and
   the chip's own density rules judge the whole die. The fill's capacitance
   is not in the SPEF or the timing views.
@@ -464,7 +466,7 @@ below.
   derates, so the chip's own derate must apply to them. The reset inputs'
   arcs are not compared with flat timing.
 * Glitch power is not counted in section 4.2.
-* The sign-off comparison with the RTL rests 3,763 of 47,947 compare points
+* The sign-off comparison with the RTL rests 3,765 of 48,232 compare points
   on random runs.
 
 13. Hand-off views
@@ -493,9 +495,9 @@ symbol ports, the AHB-Lite ports and the clock-to-output with flat timing on
 the final database, one corner to a session with its SPEF read. The
 tolerance is 20 ps or 3% of the flat time, whichever is larger, which is
 about one small buffer at the fast corner and keeps a view's error well
-inside the chip's 5% derate. On run 17E's layout the largest difference was
-on the early arc of ``ahb_hrdata`` (46.7 ps or 2.1% slow, 20.5 ps or 2.3%
-fast, the view earlier than flat timing), and every other group was within
-8.2 ps slow and 6.2 ps fast. Setup and hold in the views carry the block's
+inside the chip's 5% derate. On run 28's layout the largest difference was
+on the setup arcs of ``ahb_haddr`` (10.4 ps or 1.2% slow, 8.0 ps fast, the
+view later than flat timing), and every other group was within 8.8 ps slow
+and 6.3 ps fast. Setup and hold in the views carry the block's
 derates but not clock uncertainty, which the chip adds.
 
