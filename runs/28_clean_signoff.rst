@@ -132,7 +132,18 @@ being 10.4 ps (``ahb_haddr`` setup, slow corner). The fill took 411 s.
 
 ``signoff run signoff/xpic.toml --record --only
 bench,size,placement,routing,power,slack,constrained,exceptions,goals,record``
-on run 28's build wrote ``runs/signoff.csv`` afresh.
+on run 28's build wrote ``runs/signoff.csv`` afresh (16 figures; SIGNOFF
+PARTIAL, 9 checks passed, record N/A as it writes rather than compares).
+Its figures equal run 28's: setup +0.106 ns, hold +0.062 ns, 168.62 mW,
+130,181 synthesized cells, 2,444,258 um2 of cells, 9,149,332 um of wire,
+66,496 timed and 6,888 excepted endpoints.
+
+Continuous integration (``.ci/run``, which runs ``make ci``) in a fresh
+clone of commit 78ff462 with an empty HOME passed in 1,440 s: the
+command's lock, design, bench, coverage and mutants checks, placement,
+early sign-off, the floorplan and route checks with their broken inputs
+refused, the route (+0.017 ns) and the layout netlist's equivalence with
+the RTL.
 
 6. Not run
 ==========
