@@ -479,7 +479,7 @@ other before they are handed off. The views are listed below.
 =================  ===========================================================
 View               Content
 =================  ===========================================================
-GDS                the block, merged with the kit's cell and SRAM layouts
+GDS                the block, merged with the kit's cell and SRAM layouts, with its metal fill
 LEF                the abstract, with pins, supply stripes and obstructions
 Liberty            timing views at the slow and fast corners
 Netlists           Verilog of the final layout, with and without supply pins
