@@ -145,9 +145,18 @@ early sign-off, the floorplan and route checks with their broken inputs
 refused, the route (+0.017 ns) and the layout netlist's equivalence with
 the RTL.
 
-6. Not run
-==========
+6. Run 30: the release bars
+===========================
 
-``signoff run --release`` was not passed: the pending list holds the
-density rules and the global route's overflow, which the release bars
-forbid. The kit's extra DRC rules were left out as before.
+``signoff run signoff/xpic.toml --release -j 8`` on run 28's build, with the
+renewed record, took 73 minutes and ended::
+
+    SIGNOFF FAIL xpic (not signed off): 28 passed; failed: drc;
+    not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars turn the open items into failures: ``drc`` failed on the
+density rules listed in signoff/pending (M2.j, M2Fil.h, M3.j, M3Fil.h,
+M4.j, M4Fil.h and TM2.c), with no marker of the main rules. The record
+passed, 18 of 18 figures. Every other check passed as in run 28. The
+block is therefore not released. The kit's extra DRC rules were left out
+("this is a release of over 10,000 cells").

@@ -54,6 +54,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 27P  130,193 (new)       route    -0.290     -0.29      +0.063  3         0      2,437,242        not run
 28   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        clean clone, FAIL, record
 29   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        --record, PARTIAL
+30   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        --release, FAIL, density
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -103,5 +104,6 @@ rebuilt trial 27L's routed stage bit for bit and failed only on the record
 (two figures moved) with the density rules open (``28_clean_signoff.rst``).
 Its RTL cell count is sign-off's (130,181), where the trials give the
 synthesis log's (130,193). Run 29 is ``--record`` on run 28's build, which
-renewed ``signoff.csv``.
+renewed ``signoff.csv``, and run 30 ``--release`` on the same build, which
+failed on the density rules alone.
 
