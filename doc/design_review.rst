@@ -2,9 +2,9 @@
 .. design_review.rst : design review findings and their cover
 .. ===========================================================================
 
-==========================
+=============================
 Chalkstone-XPIC design review
-==========================
+=============================
 
 1. Method
 =========

@@ -2,9 +2,9 @@
 .. spec.rst : Chalkstone-XPIC block specification
 .. ===========================================================================
 
-=================================
+===================================
 Chalkstone-XPIC block specification
-=================================
+===================================
 
 1. Design
 =========
