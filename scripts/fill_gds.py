@@ -20,19 +20,30 @@ TILE = 200.0
 GRID = 0.005
 
 # Spacing to drawn metal and between fill shapes, then the passes as
-# (width, height, x pitch, y pitch) in um. The first pass sets the density of
-# open areas, so its pitch leaves gaps too narrow for the later passes, which
-# take the channels between wires.
-METAL_PASSES = [(3.0, 3.0, 3.8, 3.8), (1.0, 4.0, 1.43, 4.43), (4.0, 1.0, 4.43, 1.43), (1.0, 1.0, 1.43, 1.43)]
+# (width, height, x pitch, y pitch) in um, largest first. Each pass fills what
+# the earlier ones left, so that the narrow channels between routed wires take
+# boxes as long as the channel allows (5 um at most, the kit's largest fill
+# width). A layer whose wires run upright takes upright boxes first.
+def metal_passes(upright):
+    sizes = [(5.0, 5.0), (4.0, 5.0), (3.0, 5.0), (2.5, 5.0), (2.0, 5.0), (1.5, 5.0), (1.2, 5.0), (1.0, 5.0),
+             (5.0, 3.0), (5.0, 2.0), (5.0, 1.5), (5.0, 1.0), (1.0, 4.0), (1.0, 3.0), (2.0, 2.0), (1.0, 2.0),
+             (3.0, 1.0), (2.0, 1.0), (1.0, 1.5), (1.0, 1.0)]
+    if not upright:
+        sizes = [(height, width) for width, height in sizes]
+    return [(width, height, round(width + 0.43, 3), round(height + 0.43, 3)) for width, height in sizes]
+
+
+ACROSS_PASSES = metal_passes(False)
+UPRIGHT_PASSES = metal_passes(True)
 TOP_PASSES = [(6.0, 6.0, 10.0, 10.0), (5.0, 10.0, 8.2, 13.2), (10.0, 5.0, 13.2, 8.2), (5.0, 5.0, 8.2, 8.2)]
 
 #           name         number  to metal  between  passes
 LAYERS = [
-    ("Metal1",    8,     0.43,     0.43,    METAL_PASSES),
-    ("Metal2",    10,    0.43,     0.43,    METAL_PASSES),
-    ("Metal3",    30,    0.43,     0.43,    METAL_PASSES),
-    ("Metal4",    50,    0.43,     0.43,    METAL_PASSES),
-    ("Metal5",    67,    0.43,     0.43,    METAL_PASSES),
+    ("Metal1",    8,     0.43,     0.43,    ACROSS_PASSES),
+    ("Metal2",    10,    0.43,     0.43,    UPRIGHT_PASSES),
+    ("Metal3",    30,    0.43,     0.43,    ACROSS_PASSES),
+    ("Metal4",    50,    0.43,     0.43,    UPRIGHT_PASSES),
+    ("Metal5",    67,    0.43,     0.43,    ACROSS_PASSES),
     ("TopMetal1", 126,   3.20,     3.20,    TOP_PASSES),
 ]
 
@@ -184,41 +195,43 @@ def fill_tile(task):
     scratch = db.Layout()
     scratch.dbu = dbu
     scratch_layer = scratch.layer(number, FILL_DATATYPE)
-    # fill_region keeps the spacing only between boxes of one origin. Each
-    # free polygon is therefore filled alone, from its lower left corner
-    # taken up to the kit's 5 nm grid, so that a channel between wires is met.
-    # What a turn placed is cut from the free area with the spacing before
-    # the next.
+    # fill_region_multi places each free polygon's boxes from an origin of its
+    # own and repeats until nothing more fits, keeping the spacing between its
+    # turns. The origins are off the kit's 5 nm grid, so each box is moved to
+    # the nearest grid point afterwards (2.5 nm at most, inside the 10 nm that
+    # the table's spacings keep above the kit's).
     grid = round(GRID / dbu)
     new_fill = db.Region()
     for width, height, x_pitch, y_pitch in passes:
         size = db.Box(0, 0, round(width / dbu), round(height / dbu))
+        if free.is_empty():
+            break
         cell = scratch.create_cell(f"box_{size.width()}_{size.height()}")
         cell.shapes(scratch_layer).insert(size)
-        row_step = db.Vector(round(x_pitch / dbu), 0)
-        column_step = db.Vector(0, round(y_pitch / dbu))
-        for _ in range(2):
-            target = scratch.create_cell("turn")
-            for polygon in free.each():
-                corner = polygon.bbox()
-                if corner.width() >= size.width() and corner.height() >= size.height():
-                    origin = db.Point(-(-corner.left // grid) * grid, -(-corner.bottom // grid) * grid)
-                    target.fill_region(db.Region(polygon), cell.cell_index(), size,
-                                       row_step, column_step, origin)
-            placed = db.Region(target.begin_shapes_rec(scratch_layer))
-            if placed.is_empty():
-                break
+        target = scratch.create_cell("pass")
+        target.fill_region_multi(free, cell.cell_index(), size,
+                                 db.Vector(round(x_pitch / dbu), 0), db.Vector(0, round(y_pitch / dbu)),
+                                 db.Vector(between_dbu, between_dbu), db.Region(), db.Box())
+        placed = db.Region(target.begin_shapes_rec(scratch_layer))
+        if placed.is_empty():
+            continue
 
-            # Free polygons can kiss at a corner, so boxes of two polygons may
-            # touch or come too close. Both are dropped and the next turn tries
-            # again.
-            placed.merged_semantics = False
-            close = placed.space_check(between_dbu, False, db.Metrics.Euclidian).polygons()
-            crowded = placed.sized(1).merged().interacting(placed, 2)
-            placed = placed.not_interacting(close).not_interacting(crowded)
-            placed.merged_semantics = True
-            new_fill += placed
-            free -= db.Region([polygon.bbox().enlarged(between_dbu, between_dbu) for polygon in placed.each()])
+        # Free polygons can kiss at a corner, so boxes of two polygons may
+        # touch or come too close. Both are dropped; a later pass may fill
+        # the place.
+        placed.merged_semantics = False
+        close = placed.space_check(between_dbu, False, db.Metrics.Euclidian).polygons()
+        crowded = placed.sized(1).merged().interacting(placed, 2)
+        placed = placed.not_interacting(close).not_interacting(crowded)
+        snapped = db.Region()
+        for polygon in placed.each():
+            box = polygon.bbox()
+            dx = round(box.left / grid) * grid - box.left
+            dy = round(box.bottom / grid) * grid - box.bottom
+            snapped.insert(box.moved(dx, dy))
+        snapped.merged_semantics = True
+        new_fill += snapped
+        free -= db.Region([polygon.bbox().enlarged(between_dbu, between_dbu) for polygon in placed.each()])
 
     # Rules on the tile's fill, the input's own fill included
     errors = []
