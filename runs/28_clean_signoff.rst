@@ -21,8 +21,10 @@ command with ``--record`` on the checks whose figures feed the record
 (run 29, section 5).
 
 The clone lay outside the project's usual place, so the sign-off command
-found no locked files to compare (``lock`` N/A); the lock check passed in
-the working copy.
+found no locked files to compare (``lock`` N/A). The lock check was not
+run in the working copy with this run; ``signoff lock`` was run there later
+at commit 35b78cb, whose locked limits are this commit's, and passed (record
+31).
 
 2. Layout
 =========

@@ -55,6 +55,8 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 28   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        clean clone, FAIL, record
 29   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        --record, PARTIAL
 30   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        --release, FAIL, density
+31Q  130,181             drc      +0.106     0          +0.062  3         0      2,444,258        drc only, TM2.c
+31R  130,193             route    +0.037     0          +0.026  13        0      2,432,172        not run
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -107,3 +109,8 @@ synthesis log's (130,193). Run 29 is ``--record`` on run 28's build, which
 renewed ``signoff.csv``, and run 30 ``--release`` on the same build, which
 failed on the density rules alone.
 
+Run 31Q is the new metal fill on run 28's layout with sign-off's ``drc``
+alone, and run 31R a fourth attempt at the global route's overflow (rows
+cut out of the column gap, narrow grid stacks), in a scratch copy of the
+flow (``31_fill_and_gap_rows.rst``). 31Q's timing columns are run 28's,
+whose layout it shares; 31R's are the routed stage's, before the ECO.
