@@ -57,6 +57,8 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 30   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        --release, FAIL, density
 31Q  130,181             drc      +0.106     0          +0.062  3         0      2,444,258        drc only, TM2.c
 31R  130,193             route    +0.037     0          +0.026  13        0      2,432,172        not run
+32   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        clean clone, OPEN, TM2.c
+33   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        --release, FAIL, TM2.c
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -114,3 +116,9 @@ alone, and run 31R a fourth attempt at the global route's overflow (rows
 cut out of the column gap, narrow grid stacks), in a scratch copy of the
 flow (``31_fill_and_gap_rows.rst``). 31Q's timing columns are run 28's,
 whose layout it shares; 31R's are the routed stage's, before the ECO.
+
+Run 32 is ``make signoff`` from a clean clone of commit 3d64e8e, which
+rebuilt run 28's layout bit for bit with the new fill and ended SIGNOFF
+OPEN, on TM2.c alone, and run 33 ``--release`` on the same build
+(``32_clean_signoff_open.rst``). The routed picture ``xpic_routed.png``,
+made from run 28, shows this same layout.
