@@ -5,7 +5,7 @@
 BACKEND_SCRIPTS := flow/corners.tcl scripts/scale_spef.py $(SETTINGS)
 PYTHON_EXE      ?= python3
 
-.PHONY: cts route eco final views gds routed-picture
+.PHONY: cts route eco final views gds routed-picture fill-picture
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -83,3 +83,9 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
 
 routed-picture: $(BUILD)/final/$(DESIGN).png
+
+# Metal2's wires and fill in a 60 x 40 um window of the east region
+$(BUILD)/final/$(DESIGN)_fill.png: $(BUILD)/final/$(DESIGN).gds scripts/fill_picture.py
+	$(PYTHON_EXE) scripts/fill_picture.py --gds $< --top $(DESIGN) --out $@ > $(@D)/fill_picture.log 2>&1
+
+fill-picture: $(BUILD)/final/$(DESIGN)_fill.png

@@ -88,7 +88,9 @@ manifest naming commit 3d64e8e. ``make check-views`` passed with the same
 report as run 28's, bit for bit: every view agrees, the largest difference
 of a Liberty arc from flat timing being 10.4 ps (``ahb_haddr`` setup, slow
 corner). ``make clock-report`` gave the same three reports as on run 28's
-layout, bit for bit.
+layout, bit for bit. ``make fill-picture`` drew ``runs/xpic_fill_metal2.png``
+from the filled GDS: Metal2 in a 60 x 40 um window of the east region,
+where the fill takes the channels between the upright wires.
 
 6. Continuous integration
 =========================
