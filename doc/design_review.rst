@@ -25,9 +25,9 @@ covers it. Bench runs are named as the testbench names them (``test=NAME``).
 ======  ========  ==============================================  ==============================================  ==========================================
 Id      Severity  Failing case                                    Fix                                             Cover
 ======  ========  ==============================================  ==============================================  ==========================================
-DR-1    high      The accumulators hold L a H, so at L = 64 the   Estimate gain G = 2^17 / (L a) in the transport  ``test=dr1`` (L = 64 and 512, coupled
-                  inverse came out 45 times too small. L not a    stage; L a multiple of the code length N         channel, bit-exact, cross-polar bound);
-                  multiple of N left the codes non-orthogonal.                                                     model test of a known H
+DR-1    high      The accumulators hold L a H, so at L = 64 the   Estimate gain G = 2^17 / (L a) in the            ``test=dr1`` (L = 64 and 512, coupled
+                  inverse came out 45 times too small. L not a    transport stage; L a multiple of the code        channel, bit-exact, cross-polar bound);
+                  multiple of N left the codes non-orthogonal.    length N                                         model test of a known H
 DR-2    medium    A grid that runs on across a super-frame        The grid runs on across an agreeing             ``test=grid``
                   boundary left that span unramped.               ``in_sosf``; a disagreeing one restarts it
 DR-3    medium    ERROR was answered with zero wait states.       OKAY with no wait state, ERROR in two cycles    bench protocol assertions; ``test=ahb``
@@ -39,7 +39,8 @@ DR-5    high      A commit copied as ``hresetn`` asserted mixed   Next-configura
                   later.                                          reset
 DR-6    medium    A commit of a new P and R changed the step of   Each interval carries its own parameters        ``test=commit``
                   an interval still in the buffer.
-DR-7    medium    A status clear waited for the next ``in_sosf``. The clear acts at the copy                    ``test=floor``
+DR-7    medium    A status clear waited for the next              The clear acts at the copy                      ``test=floor``
+                  ``in_sosf``.
 DR-8    medium    The east region started at 68% density.         Interpolator in the north band; lane 0 beside   first placement record in runs/
                                                                   the keep-out
 DR-9    low       The unit sizes did not add up to the total.     Sizes restated, inversion operands normalized   first synthesis record in runs/

@@ -2,9 +2,9 @@
 .. interface.rst : Chalkstone-XPIC ports and registers
 .. ===========================================================================
 
-======================================
+=======================================
 Chalkstone-XPIC interface specification
-======================================
+=======================================
 
 1. Ports
 ========
@@ -117,21 +117,21 @@ handshake, also with ``CONFIG`` and the clear mask at zero.
 
 ``STATUS`` bits:
 
-=====  ================  ======  ===========================================================
-Bit    Name              Domain  Meaning
-=====  ================  ======  ===========================================================
-0      ``FLOOR``         clk     sticky: a field was below the determinant floor
-1      ``GAP``           clk     sticky: a beat was dropped while enabled (drain or wait)
-2      ``DISCARD``       clk     sticky: a waiting configuration was discarded by ``hresetn``
-3      ``OVERRUN``       clk     sticky: a queue or the buffer overflowed (unsupported input)
-4      ``ACTIVE``        clk     level: the active configuration is enabled
-5      ``PENDING``       clk     level: a configuration is waiting to take effect
-6      ``COMPUTE_RESET`` clk     level: the compute domain is in reset
-8      ``COMMIT_BUSY``   hclk    level: the commit handshake is in flight
-9      ``SNAP_BUSY``     hclk    level: the snapshot handshake is in flight
-10     ``LOST``          hclk    sticky: a handshake was dropped by ``rst_n``; cleared by a
-                                 write of 1 to ``COMMIT`` bit 12
-=====  ================  ======  ===========================================================
+=====  =================  ======  ===========================================================
+Bit    Name               Domain  Meaning
+=====  =================  ======  ===========================================================
+0      ``FLOOR``          clk     sticky: a field was below the determinant floor
+1      ``GAP``            clk     sticky: a beat was dropped while enabled (drain or wait)
+2      ``DISCARD``        clk     sticky: a waiting configuration was discarded by ``hresetn``
+3      ``OVERRUN``        clk     sticky: a queue or the buffer overflowed (unsupported input)
+4      ``ACTIVE``         clk     level: the active configuration is enabled
+5      ``PENDING``        clk     level: a configuration is waiting to take effect
+6      ``COMPUTE_RESET``  clk     level: the compute domain is in reset
+8      ``COMMIT_BUSY``    hclk    level: the commit handshake is in flight
+9      ``SNAP_BUSY``      hclk    level: the snapshot handshake is in flight
+10     ``LOST``           hclk    sticky: a handshake was dropped by ``rst_n``; cleared by a
+                                  write of 1 to ``COMMIT`` bit 12
+=====  =================  ======  ===========================================================
 
 Bits 0 to 6 are read through two-stage synchronizers, so they follow the
 compute domain by two to three ``hclk`` cycles. ``irq`` is the OR of

@@ -28,24 +28,24 @@ specification (Chalkstone-XPIC interface specification).
 
 The units are listed below in data-flow order.
 
-============================  =====================  =====  ==============================================
-Unit                          Module                 Clock  Function
-============================  =====================  =====  ==============================================
-Top                           ``xpic``               both   ports, input and output registers, resets
-Super-frame tracker           ``xpic_sf_tracker``    clk    configuration switch, grid, pilot flags, chips
-Correlation engines (4)       ``xpic_corr``          clk    lane-sum tree, 28-bit saturating accumulator
-Matrix inversion              ``xpic_matinv``        clk    gain, normalize, determinant, floor, inverse
-Reciprocal                    ``xpic_recip``         clk    table lookup and one Newton-Raphson step
-Coefficient interpolator      ``xpic_interp``        clk    estimate and segment queues, step, ramps
-Delay buffer                  ``xpic_dbuf``          clk    3,072-symbol beat FIFO on twelve SRAMs
-SRAM wrapper (12)             ``xpic_sram_256x48``   clk    RM_IHPSG13_1P_256x48_c2_bm_bist
-Apply datapath (LANES)        ``xpic_apply``         clk    2x2 complex multiply, round, saturate
-Register file                 ``xpic_ahb_regs``      hclk   AHB-Lite slave, shadow and readback registers
-Handshake                     ``xpic_cdc_handshake`` both   4-phase request and acknowledge
-Synchronizer                  ``xpic_sync``          any    two-stage synchronizer
-Reset synchronizer            ``xpic_reset_sync``    any    asynchronous assertion, synchronous release
-Clock gate                    ``xpic_clock_gate``    any    wrapper of ``sg13g2_slgcp_1``
-============================  =====================  =====  ==============================================
+============================  ======================  =====  ==============================================
+Unit                          Module                  Clock  Function
+============================  ======================  =====  ==============================================
+Top                           ``xpic``                both   ports, input and output registers, resets
+Super-frame tracker           ``xpic_sf_tracker``     clk    configuration switch, grid, pilot flags, chips
+Correlation engines (4)       ``xpic_corr``           clk    lane-sum tree, 28-bit saturating accumulator
+Matrix inversion              ``xpic_matinv``         clk    gain, normalize, determinant, floor, inverse
+Reciprocal                    ``xpic_recip``          clk    table lookup and one Newton-Raphson step
+Coefficient interpolator      ``xpic_interp``         clk    estimate and segment queues, step, ramps
+Delay buffer                  ``xpic_dbuf``           clk    3,072-symbol beat FIFO on twelve SRAMs
+SRAM wrapper (12)             ``xpic_sram_256x48``    clk    RM_IHPSG13_1P_256x48_c2_bm_bist
+Apply datapath (LANES)        ``xpic_apply``          clk    2x2 complex multiply, round, saturate
+Register file                 ``xpic_ahb_regs``       hclk   AHB-Lite slave, shadow and readback registers
+Handshake                     ``xpic_cdc_handshake``  both   4-phase request and acknowledge
+Synchronizer                  ``xpic_sync``           any    two-stage synchronizer
+Reset synchronizer            ``xpic_reset_sync``     any    asynchronous assertion, synchronous release
+Clock gate                    ``xpic_clock_gate``     any    wrapper of ``sg13g2_slgcp_1``
+============================  ======================  =====  ==============================================
 
 2. Number formats and arithmetic
 ================================
@@ -370,7 +370,7 @@ hresetn    3 ``hclk`` cycles      the compute domain must see it through two sta
 =========  =====================  ===================================================
 
 6. Size and floorplan
-====================
+=====================
 
 6.1 Lane count
 --------------

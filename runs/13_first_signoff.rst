@@ -2,9 +2,9 @@
 .. 13_first_signoff.rst : first whole sign-off on the routed block
 .. ===========================================================================
 
-=======================================
+=========================================
 Run 13: first whole sign-off of the block
-=======================================
+=========================================
 
 1. Run
 ======

@@ -35,12 +35,12 @@ a buffer tree by location before the timing-driven placement (656
 sg13g2_buf_8 on the compute reset's 1,756 loads and hresetn's 474). Placed
 setup +0.079 ns with the planned SRAM clock lead.
 
-=========  ============  ==========  ===========  ===========  ==========
-Run        Buffers apart Tree, slow  Global route Routed WNS   Clock slew
-=========  ============  ==========  ===========  ===========  ==========
-17A        300 um        2.830 ns    -0.286 ns    -0.676 ns    0.169 ns
-17B        800 um        2.087 ns    -2.752 ns    -1.807 ns    0.565 ns
-=========  ============  ==========  ===========  ===========  ==========
+=========  =============  ==========  ============  ===========  ==========
+Run        Buffers apart  Tree, slow  Global route  Routed WNS   Clock slew
+=========  =============  ==========  ============  ===========  ==========
+17A        300 um         2.830 ns    -0.286 ns     -0.676 ns    0.169 ns
+17B        800 um         2.087 ns    -2.752 ns     -1.807 ns    0.565 ns
+=========  =============  ==========  ============  ===========  ==========
 
 Global-route overflow was 251 gcell edges for 17A and 294 for 17B; both
 routed with no router or antenna violation. Port registers were 0.098 ns
