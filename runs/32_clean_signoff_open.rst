@@ -30,8 +30,9 @@ SHA-256): ``synth/xpic_synth.v`` e8671d8d714e, ``floorplan/xpic.def``
 700f77d9bee0, ``place/xpic.def`` 06d85d2116bc, ``cts/xpic.def``
 24b811c6bf26, ``route/xpic.def`` 1760670e9382, ``final/xpic.def``
 adaef7e0b8f2, ``final/xpic.v`` ada2af96b088, ``final/xpic.spef``
-88f079090381. The unfilled GDS differs from run 28's in its bytes (the
-stream's header carries the time it was written). The routed stage's own
+88f079090381. The unfilled GDS has run 28's size and differs from it in
+1,736 bytes, the first of them in the date fields of the library and
+structure headers; the two were not compared shape by shape. The routed stage's own
 report gives setup +0.017 ns and hold +0.057 ns before the ECO, and global
 route 3 overflowed edges.
 
