@@ -32,7 +32,10 @@ SHA-256): ``synth/xpic_synth.v`` e8671d8d714e, ``floorplan/xpic.def``
 adaef7e0b8f2, ``final/xpic.v`` ada2af96b088, ``final/xpic.spef``
 88f079090381. The unfilled GDS has run 28's size and differs from it in
 1,736 bytes, the first of them in the date fields of the library and
-structure headers; the two were not compared shape by shape. The routed stage's own
+structure headers. KLayout's layout comparison (``LayoutDiff.compare``, in
+a short script outside the repository) found the two identical in cells,
+layers and shapes, and found the unfilled and filled GDS of run 32
+different, as they are. The routed stage's own
 report gives setup +0.017 ns and hold +0.057 ns before the ECO, and global
 route 3 overflowed edges.
 
