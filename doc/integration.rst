@@ -432,10 +432,11 @@ R90, R270, MX90, MY90  against the layers' directions              n/a         n
 A mirror leaves the length and the neighbours of every wire as they are, so
 the Liberty views, SPEF and netlists hold in every allowed orientation. The
 GDS can be placed mirrored, and the kit's SRAM abstract allows X and Y
-symmetry. The abstract of the current layout states no SYMMETRY, so a placer that reads
-it keeps the block in R0, and the abstract's outline obstruction does not
-show where the keep-out lies. In a mirrored placement the chip's floorplan
-carries the keep-out at its new corner. Sign-off ran on R0 alone.
+symmetry. The block's abstract states ``SYMMETRY X Y``, so a placer may
+mirror the block but not rotate it. The keep-out shows in the abstract only
+as the corner that every obstruction leaves open, so in a mirrored placement
+the chip's floorplan must carry the keep-out at its new corner. Sign-off ran
+on R0 alone.
 
 12. What the views leave out
 ============================
@@ -461,7 +462,6 @@ below.
   written without the ports' driving cells, and they leave out path
   exceptions given with ``-through`` or ``-to``, so they can be tighter
   than the block.
-* The abstract states no SYMMETRY (section 11).
 * The Liberty clock-to-output arcs are nominal, without the block's 5%
   derates, so the chip's own derate must apply to them. The reset inputs'
   arcs are not compared with flat timing.

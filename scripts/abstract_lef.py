@@ -67,6 +67,12 @@ def main():
     size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
     if not size or (float(size.group(1)), float(size.group(2))) != (die[2] - die[0], die[3] - die[1]):
         sys.exit(f"abstract_lef: the size of {args.lef} is not the die of {args.def_file}")
+    # A mirror keeps each layer's direction, so the block may be placed in
+    # MX, MY or R180, but not rotated
+    text = re.sub(r"^\s*SYMMETRY [^;]*;\n", "", text, flags=re.M)
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
+    text = text[:size.end()] + "\n  SYMMETRY X Y ;" + text[size.end():]
+
     obstructions = re.compile(r"^  OBS\n.*?^  END\n", re.S | re.M)
     if len(obstructions.findall(text)) != 1:
         sys.exit(f"abstract_lef: {args.lef} has no single OBS section")
