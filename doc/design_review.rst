@@ -95,8 +95,10 @@ R-4     medium    Global route overflows at 251 edges with the    As R-3; the ga
                                                                                                                   (records 25, 27, 31) missed zero
 R-5     low       A pending row called the locked cell ceiling a  Row and README sentence removed; the setting    commit e517837
                   misstatement of the planned size.               is a ceiling above the estimate
-R-6     low       The grid bench run sent ``in_sosf`` every 384   The grid cases keep every ``in_sosf`` 1,024     ``test=grid``, the generator's spacing
-                  symbols, below the 1,024-symbol minimum.        symbols apart with the cases they had           assertion
+R-6     low       The grid bench run sent ``in_sosf`` every 384   Every bench run keeps each ``in_sosf`` it       every bench run, with the generator's
+                  symbols, below the 1,024-symbol minimum, and    drives, dropped ones too, at least 1,024        driven and accepted spacing assertions
+                  six other runs placed accepted beats 128 to     symbols after the one before, with the cases    (record 34)
+                  880 symbols apart.                              it had, in longer runs
 R-7     low       Mutants 24 and 98 survived.                     24: the specification states what a period      ``test=longperiod`` catches 24; 98 stays
                                                                   above 2,048 does, and a run checks it. 98: the  a survivor (section 4.1)
                                                                   h11 accumulator cannot come within 32,768 of
@@ -112,7 +114,6 @@ imaginary part at 1, which changes the result only within 32,768 of the
 longest supported field of 512 symbols reaches about 2^20, and any field
 start reloads the accumulator, while the tracker's field counter ends a
 pilot run after about 256 beats whatever is programmed. No input of the
-block reaches the mutant, and the block is not changed to remove it. Six
-other bench runs (resets, handshake, drain, floor, arith and testmode)
-still place accepted ``in_sosf`` beats 128 or 256 symbols apart; they were
-not changed with the grid run.
+block reaches the mutant, and the block is not changed to remove it. It
+still survives with every bench run keeping the 1,024-symbol spacing
+(record 34).

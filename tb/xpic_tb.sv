@@ -13,9 +13,9 @@ module xpic_tb;
   // Limits and file formats
   // =========================================================================
 
-  localparam int  STREAM_DEPTH       = 32768;
+  localparam int  STREAM_DEPTH       = 65536;
   localparam int  BUS_DEPTH          = 8192;
-  localparam int  EXPECT_DEPTH       = 32768;
+  localparam int  EXPECT_DEPTH       = 65536;
   localparam int  EPOCH_DEPTH        = 256;
   localparam int  VARIANTS           = 4;
   localparam int  CHAIN_DEPTH        = 64;

@@ -37,9 +37,9 @@ F_ERROR, F_NOCHECK, F_CHAIN, F_SEQ = 1, 2, 4, 64
 E_BEAT, E_EPOCH, E_VARIANT, E_END = range(4)
 X_SOSF, X_LATENCY, X_QUIET_Y, X_QUIET_X = 1, 2, 4, 8
 
-STREAM_DEPTH = 32768
+STREAM_DEPTH = 65536
 BUS_DEPTH = 8192
-EXPECT_DEPTH = 32768
+EXPECT_DEPTH = 65536
 EPOCH_DEPTH = 256
 
 # Clocks in ps, as the testbench runs them
@@ -52,7 +52,7 @@ HCLK_PS = 12500
 IRQ_CLEAR_LIMIT = 9
 
 # Accepted in_sosf beats are at least 1,024 symbols apart (block specification, grid and
-# intervals); scenarios that keep to it assert it beat by beat
+# intervals). Every scenario asserts it beat by beat, for driven and accepted beats.
 SOSF_SPACING_BEATS = 1024 // 4
 
 # ---------------------------------------------------------------------------
@@ -261,7 +261,7 @@ class Scenario:
     def s_op(self, op, arg=0, arg2=0, data=0):
         self.stream.append(op << 248 | (arg & 0xFFFFFF) << 224 | (arg2 & 0xFFFFFFFF) << 192 | data)
 
-    def beat(self, sosf, lanes, tag=0):
+    def beat(self, sosf, lanes, tag=0, model_sosf=None):
         assert self.tracks is not None, "beat before the first reset"
         assert not (sosf and self.guard), "in_sosf inside a commit window"
         if sosf and self.sosf_spacing:
@@ -270,14 +270,21 @@ class Scenario:
                 f"in_sosf {self.beats - self.last_sosf} beats after the one before"
             self.last_sosf = self.beats
         self.s_op(S_BEAT, int(sosf), 0, pack_lanes(lanes))
+        seen = sosf if model_sosf is None else model_sosf
         for track in self.tracks:
-            track.feed(self.beats, sosf, lanes, tag, self.sosf_spacing)
+            track.feed(self.beats, seen, lanes, tag, self.sosf_spacing)
         self.beats += 1
         self.stream_cycles += 1
 
     def send(self, stream):
         for sosf, lanes, tag in stream:
             self.beat(sosf, lanes, tag)
+
+    def sosf_wait(self):
+        # Driven beats still due before an in_sosf keeps the spacing
+        if self.last_sosf is None:
+            return 0
+        return max(0, SOSF_SPACING_BEATS - (self.beats - self.last_sosf))
 
     def idle(self, cycles):
         if cycles > 0:
@@ -570,7 +577,7 @@ def residual(scenario):
 # ---------------------------------------------------------------------------
 
 def workload():
-    scenario = Scenario("workload", throughput=True)
+    scenario = Scenario("workload", throughput=True, sosf_spacing=True)
     rng = random.Random(1)
     start(scenario)
     cfg = make_config(1024, 128, first=64, code_log2=4, code_x=3, code_y=12)
@@ -586,7 +593,7 @@ def workload():
 
 
 def dr1():
-    scenario = Scenario("dr1")
+    scenario = Scenario("dr1", sosf_spacing=True)
     rng = random.Random(2)
     start(scenario)
 
@@ -682,7 +689,7 @@ def grid():
 
 
 def resets():
-    scenario = Scenario("resets")
+    scenario = Scenario("resets", sosf_spacing=True)
     rng = random.Random(4)
 
     # Each reset alone at its minimum length from the start state
@@ -697,7 +704,7 @@ def resets():
     H = [[0.9, 0.12], [0.1j, 1.05]]
     channel = rotating(H, 4000)
     scenario.commit(cfg)
-    scenario.send(symbols(cfg, 5 * 32 + 10, 1024, channel, rng, superframe=256))
+    scenario.send(symbols(cfg, 13 * 32 + 10, 1024, channel, rng, superframe=1024))
 
     # rst_n alone in mid-traffic, an access in the first cycle after it ends
     scenario.rst(0, 900)
@@ -706,7 +713,9 @@ def resets():
     scenario.read(STATUS, 0, ST_COMMIT_BUSY | ST_SNAP_BUSY | ST_LOST)
     scenario.write(FIRST, 64)
     scenario.read(FIRST, 64)
-    scenario.send(symbols(cfg, 40, 1024, channel, rng, start=100 * 4, superframe=256))
+    # The in_sosf on beat 156 is dropped, since no configuration is active
+    scenario.send(symbols(cfg, 156 + SOSF_SPACING_BEATS, 1024, channel, rng, start=100 * 4,
+                          superframe=1024))
     scenario.poll(STATUS, ST_RESET, 0)
     mark = scenario.stream_mark()
     scenario.wait_stream(mark)
@@ -715,7 +724,7 @@ def resets():
     scenario.read(STATUS, 0, STATUS_MASK)
     cfg.first = 64
     scenario.commit(cfg)
-    scenario.send(symbols(cfg, 4 * 32 + 8, 1024, channel, rng, superframe=256))
+    scenario.send(symbols(cfg, 16 * 32, 1024, channel, rng, superframe=1024))
 
     # A snapshot cut by rst_n, then a commit and a snapshot while the compute domain is in reset
     mark = scenario.stream_mark()
@@ -737,7 +746,7 @@ def resets():
     scenario.poll(STATUS, ST_COMMIT_BUSY, 0)
     scenario.read(STATUS, 0, ST_LOST | ST_SNAP_BUSY)
     scenario.commit(None)
-    scenario.send(symbols(cfg, 4 * 32 + 8, 1024, channel, rng, superframe=256))
+    scenario.send(symbols(cfg, 4 * 32 + 8, 1024, channel, rng, superframe=1024))
 
     # hresetn alone in mid-traffic, then a status clear that keeps the active configuration
     mark = scenario.stream_mark()
@@ -759,14 +768,14 @@ def resets():
     scenario.guard = False
     scenario.wait_bus(mark)
     scenario.commit_model(False, 0xF)
-    scenario.send(symbols(cfg, 2 * 32, 1024, channel, rng, start=(4 * 32 + 8 + 100) * 4,
-                          superframe=256))
+    scenario.send(symbols(cfg, 8 * 32, 1024, channel, rng, start=(4 * 32 + 8 + 100) * 4,
+                          superframe=1024))
     scenario.settle()
     scenario.check_status()
     scenario.resume()
 
     # Both resets together at their minimum length in mid-traffic
-    scenario.send(symbols(cfg, 10, 1024, channel, rng, start=(4 * 32 + 8 + 164) * 4))
+    scenario.send(symbols(cfg, 10, 1024, channel, rng, start=(4 * 32 + 8 + 100 + 8 * 32) * 4))
     scenario.rst(0, 3100, together=True)
     scenario.wait_release(1, scenario.hreset_release_count)
     scenario.read(ID, RESET_VALUES[ID])
@@ -778,7 +787,7 @@ def resets():
     scenario.wait_stream(mark)
     scenario.read(STATUS, 0, STATUS_MASK)
     scenario.commit(cfg)
-    scenario.send(symbols(cfg, 4 * 32 + 8, 1024, channel, rng, superframe=256))
+    scenario.send(symbols(cfg, 12 * 32 + 8, 1024, channel, rng, superframe=1024))
     scenario.settle()
     scenario.check_status()
     scenario.check_snapshot()
@@ -787,7 +796,7 @@ def resets():
 
 
 def handshake():
-    scenario = Scenario("handshake")
+    scenario = Scenario("handshake", sosf_spacing=True)
     rng = random.Random(5)
     old = make_config(128, 32, first=0, code_log2=2, code_x=1, code_y=2)
     new = make_config(128, 32, first=16, code_log2=2, code_x=2, code_y=1, gain=2 ** 17 / (32 * 1100))
@@ -803,9 +812,10 @@ def handshake():
                 scenario.rst(0, 500 + 700 * (k % 4))
                 scenario.wait_release(0, scenario.rst_release_count)
                 scenario.poll(STATUS, ST_RESET, 0)
+                scenario.send(symbols(old, scenario.sosf_wait(), 1024, fixed(H), rng))  # dropped
             scenario.commit(old)
             scenario.read(STATUS, 0, ST_LOST | ST_COMMIT_BUSY)
-            scenario.send(symbols(old, 96, 1024, fixed(H), rng, superframe=384))
+            scenario.send(symbols(old, SOSF_SPACING_BEATS, 1024, fixed(H), rng, superframe=1024))
 
             mark = scenario.stream_mark()
             scenario.wait_stream(mark)
@@ -824,7 +834,7 @@ def handshake():
                 scenario.wait_reset(0, scenario.rst_count)
                 scenario.new_epoch()
                 scenario.idle(delay)
-            stream = symbols(old, 72, 1024, fixed(H), rng, start=96 * 4)
+            stream = symbols(old, 72, 1024, fixed(H), rng, start=1024)
             scenario.beat(True, stream[0][1], stream[0][2])
             scenario.send(stream[1:])
             scenario.idle(60)
@@ -840,8 +850,9 @@ def handshake():
         scenario.rst(0, 500 + 700 * (k % 4))
         scenario.wait_release(0, scenario.rst_release_count)
         scenario.poll(STATUS, ST_RESET, 0)
+        scenario.send(symbols(old, scenario.sosf_wait(), 1024, fixed(H), rng))  # dropped
         scenario.commit(old)
-        scenario.send(symbols(old, 96, 1024, fixed(H), rng, superframe=384))
+        scenario.send(symbols(old, SOSF_SPACING_BEATS, 1024, fixed(H), rng, superframe=1024))
         mark = scenario.stream_mark()
         scenario.wait_stream(mark)
         scenario.program(new)
@@ -852,7 +863,9 @@ def handshake():
         taken = copy.deepcopy(base)
         scenario.commit_model(True, 0, [taken])
         scenario.tracks = [base, taken]
-        stream = symbols(old, 72, 1024, fixed(H), rng, start=96 * 4, superframe=256)
+        # A configuration not ready at the first in_sosf waits for the second, on beat 256
+        stream = symbols(old, SOSF_SPACING_BEATS + 40, 1024, fixed(H), rng, start=1024,
+                         superframe=1024)
         scenario.beat(True, stream[0][1], stream[0][2])
         scenario.commit_model(True, 0, [base])
         scenario.send(stream[1:])
@@ -866,7 +879,7 @@ def handshake():
 
 
 def ahb():
-    scenario = Scenario("ahb")
+    scenario = Scenario("ahb", sosf_spacing=True)
     rng = random.Random(6)
     start(scenario)
 
@@ -944,7 +957,7 @@ def ahb():
     # Traffic for the snapshots
     H = [[0.97, -0.12], [0.09 + 0.04j, 1.02]]
     channel = rotating(H, 2500)
-    scenario.send(symbols(cfg, 3 * 32 + 10, 1024, channel, rng, superframe=512))
+    scenario.send(symbols(cfg, 3 * 32 + 10, 1024, channel, rng, superframe=1024))
     scenario.settle()
     scenario.check_status()
     first = scenario.snapshot_values()
@@ -974,7 +987,7 @@ def ahb():
 
 
 def commit():
-    scenario = Scenario("commit")
+    scenario = Scenario("commit", sosf_spacing=True)
     rng = random.Random(7)
     start(scenario)
     H = [[1.0, 0.1 - 0.1j], [0.12, 0.9 + 0.1j]]
@@ -1008,7 +1021,7 @@ def commit():
 
 
 def drain():
-    scenario = Scenario("drain")
+    scenario = Scenario("drain", sosf_spacing=True)
     rng = random.Random(8)
     start(scenario)
     H = [[0.9, 0.2], [0.05 - 0.1j, 1.0]]
@@ -1022,21 +1035,19 @@ def drain():
     source = symbols(long, 2 * 512 + 840, 1024, channel, rng, superframe=4096)
     scenario.send(source[:700])
     rest = scenario.commit_window(short, 200, source[700:])
-    scenario.send(rest[:224])
+    scenario.send(rest[:380])
 
-    # The buffer still holds about 500 beats, so this in_sosf is only a dropped beat
-    # and the grid waits for the next one after the buffer is empty.
-    scenario.s_op(S_BEAT, 1, 0, pack_lanes(rest[224][1]))
-    for track in scenario.tracks:
-        track.feed(scenario.beats, False, rest[224][1], 0)
-    scenario.beats += 1
-    scenario.send(rest[225:750])
+    # The buffer still holds about 320 beats, so this in_sosf is only a dropped beat
+    # and the grid waits for the next one after the buffer is empty. The model does not
+    # track the buffer and is given the beat without in_sosf.
+    scenario.beat(True, rest[380][1], 0, model_sosf=False)
+    scenario.send(rest[381:750])
     replacement = copy.copy(short)
     replacement.step_recip = short.step_recip + 999
     replacement.gain_mant = short.gain_mant - 700
     scenario.commit_window(replacement, 190, rest[750:])
     short = replacement
-    scenario.send(symbols(short, 8 * 64 + 10, 1024, channel, rng, superframe=512))
+    scenario.send(symbols(short, 8 * 64 + 10, 1024, channel, rng, superframe=1024))
 
     # Shorter again, shortest while that drain waits, then disabled while waiting
     scenario.settle()
@@ -1046,14 +1057,15 @@ def drain():
     shortest = make_config(128, 4, first=0, code_log2=1, code_x=1, code_y=0)
     off = copy.copy(shortest)
     off.enable = 0
-    filler = symbols(short, 660, 1024, channel, rng, start=(8 * 64 + 10) * 4)
-    for b in (210, 430, 650):
+    filler = symbols(short, 770 + SOSF_SPACING_BEATS, 1024, channel, rng,
+                     start=(8 * 64 + 10) * 4)
+    for b in (250, 510, 770):
         filler[b] = (True,) + filler[b][1:]
-    rest = scenario.commit_window(shorter, 200, filler, clear=ST_GAP)
+    rest = scenario.commit_window(shorter, 240, filler, clear=ST_GAP)
     scenario.send(rest[:20])
-    rest = scenario.commit_window(shortest, 200, rest[20:])
+    rest = scenario.commit_window(shortest, 240, rest[20:])
     scenario.send(rest[:20])
-    rest = scenario.commit_window(off, 200, rest[20:])
+    rest = scenario.commit_window(off, 240, rest[20:])
     scenario.send(rest)
     scenario.settle()
     scenario.check_status()
@@ -1061,7 +1073,7 @@ def drain():
 
     # Beats dropped while disabled leave GAP clear
     scenario.commit(None, clear=ST_GAP, config=False)
-    scenario.send(symbols(short, 40, 1024, channel, rng, superframe=64))
+    scenario.send(symbols(short, 3 * SOSF_SPACING_BEATS, 1024, channel, rng, superframe=1024))
     scenario.settle()
     scenario.check_status()
     scenario.resume()
@@ -1069,7 +1081,7 @@ def drain():
     # Enabled again from disabled
     again = make_config(128, 32, first=4, code_log2=1, code_x=1, code_y=0)
     scenario.commit(again)
-    scenario.send(symbols(again, 4 * 32 + 9, 1024, channel, rng, superframe=256))
+    scenario.send(symbols(again, 8 * 32 + 4 * 32 + 9, 1024, channel, rng, superframe=1024))
     scenario.settle()
     scenario.check_status()
     scenario.resume()
@@ -1078,6 +1090,7 @@ def drain():
     scenario.rst(0, 2100, checked=False)
     scenario.wait_release(0, scenario.rst_release_count)
     scenario.poll(STATUS, ST_RESET, 0)
+    scenario.send(symbols(again, scenario.sosf_wait(), 1024, channel, rng))  # dropped
     oversize = make_config(2048, 1020, first=0, code_log2=2, code_x=1, code_y=2)
     scenario.commit(oversize)
     scenario.send(symbols(oversize, 900, 1024, channel, rng, superframe=8192))
@@ -1090,7 +1103,7 @@ def drain():
     scenario.poll(STATUS, ST_RESET, 0)
     scenario.irq_wait(0, 8)
     scenario.commit(again)
-    scenario.send(symbols(again, 3 * 32 + 9, 1024, channel, rng, superframe=256))
+    scenario.send(symbols(again, 8 * 32 + 3 * 32 + 9, 1024, channel, rng, superframe=1024))
     scenario.settle()
     scenario.check_status()
     scenario.resume()
@@ -1098,7 +1111,7 @@ def drain():
 
 
 def floor_case():
-    scenario = Scenario("floor")
+    scenario = Scenario("floor", sosf_spacing=True)
     rng = random.Random(9)
     start(scenario)
     amplitude = 1024
@@ -1112,13 +1125,18 @@ def floor_case():
         return channel
 
     floors = ((0x8000, -4), (0x8001, -4), (0xFFFF, -5), (0xFE01, -5))
-    levels = (513, 512, 511, 512, 700, 512, 513, 512, 511, 900, 511, 511, 800, 800)
-    plan = (0, 0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3, 3)
+    groups = ((513, 512, 511, 512), (700, 512, 513), (512, 511, 900), (511, 511, 800, 800))
     period = 128
+
+    # Each floor runs for a super-frame of eight periods, padded with its last level,
+    # because a new floor takes effect only at an in_sosf
+    periods = SOSF_SPACING_BEATS * LANES // period
+    levels = sum((group + group[-1:] * (periods - len(group)) for group in groups), ())
+    plan = sum(((number,) * periods for number in range(len(groups))), ())
     base = make_config(period, 64, first=0, code_log2=2, code_x=1, code_y=2,
                        floor_mant=floors[0][0], floor_exp=floors[0][1])
     stream = symbols(base, len(levels) * 32 + 4, amplitude, channel_for(levels, period), rng,
-                     superframe=period)
+                     superframe=periods * period)
     scenario.write(IRQ_EN, ST_FLOOR)
     scenario.commit(base)
     table = []
@@ -1133,7 +1151,7 @@ def floor_case():
         last = scenario.model.fields[-1]
         detail = invert_detail(last["h"], 1, 0, *floors[plan[m]], [0] * 8)
         table.append((levels[m], floors[plan[m]], detail["X"], detail["q"], last["below"]))
-        if m == 8:
+        if m == 2 * periods + 1:
             scenario.settle()
             scenario.check_status()
             scenario.check_snapshot()
@@ -1171,7 +1189,7 @@ def floor_case():
 
 
 def arith():
-    scenario = Scenario("arith")
+    scenario = Scenario("arith", sosf_spacing=True)
     rng = random.Random(10)
     start(scenario)
     cfg = make_config(128, 32, first=0, code_log2=2, code_x=1, code_y=2)
@@ -1217,8 +1235,9 @@ def arith():
               [[1500 / 1024, 0], [0, 1500 / 1024]], [[0.3, 0], [0.05, 0.3]]]
     position = 32 * len(channels)
     scenario.commit(strong)
-    stream = symbols(cfg, 32 * len(levels), 1024, periodic(levels, 128, position * 4), rng,
-                     start=position * 4, superframe=128)
+    stream = symbols(cfg, SOSF_SPACING_BEATS, 1024, periodic(levels, 128, position * 4), rng,
+                     start=position * 4)
+    stream = marked(stream, 0)
     scenario.send(stream)
     scenario.settle()
     scenario.check_status()
@@ -1230,10 +1249,11 @@ def arith():
     faint.gain_shift = 29
     levels = [[[0.5, 0], [0, 0.5]], [[-0.5, 0], [0, -0.5]], [[1.0, 0.5], [0, -1.0]],
               [[0.5, 0], [0, 1.0]], [[-0.5, 0], [0.5, -0.5]], [[0.9, 0], [0, 0.9]]]
-    position += 32 * 6
+    position += SOSF_SPACING_BEATS
     scenario.commit(faint)
     stream = symbols(cfg, 32 * len(levels) + 4, 1024, periodic(levels, 128, position * 4), rng,
-                     start=position * 4, superframe=128)
+                     start=position * 4)
+    stream = marked(stream, 0)
     scenario.send(stream)
     scenario.settle()
     scenario.check_status()
@@ -1251,7 +1271,7 @@ def arith():
 
 
 def test_mode():
-    scenario = Scenario("testmode", test_mode=True)
+    scenario = Scenario("testmode", test_mode=True, sosf_spacing=True)
     rng = random.Random(11)
     start(scenario)
     cfg = make_config(128, 32, first=20, code_log2=2, code_x=2, code_y=3)
@@ -1259,17 +1279,17 @@ def test_mode():
     channel = rotating(H, 3500)
     scenario.write(IRQ_EN, ST_GAP)
     scenario.commit(cfg)
-    scenario.send(symbols(cfg, 5 * 32 + 12, 1024, channel, rng, superframe=256))
+    scenario.send(symbols(cfg, 15 * 32 + 12, 1024, channel, rng, superframe=1024))
 
     # A rst_n pulse shorter than a clk cycle resets every register directly
     scenario.rst(2000, 900)
-    scenario.send(symbols(cfg, 20, 1024, channel, rng, start=(5 * 32 + 12) * 4))
+    scenario.send(symbols(cfg, 20, 1024, channel, rng, start=(15 * 32 + 12) * 4))
     scenario.poll(STATUS, ST_RESET, 0)
     mark = scenario.stream_mark()
     scenario.wait_stream(mark)
     scenario.read(STATUS, 0, STATUS_MASK)
     scenario.commit(cfg)
-    scenario.send(symbols(cfg, 3 * 32 + 12, 1024, channel, rng, superframe=256))
+    scenario.send(symbols(cfg, 11 * 32 + 12, 1024, channel, rng, superframe=1024))
 
     # hresetn in mid-traffic leaves the active configuration running
     mark = scenario.stream_mark()
@@ -1281,10 +1301,11 @@ def test_mode():
     scenario.read(CTRL, 0)
     scenario.read(IRQ_EN, 0)
     mark = scenario.bus_mark()
-    scenario.send(symbols(cfg, 60, 1024, channel, rng, start=(3 * 32 + 12) * 4))
+    scenario.send(symbols(cfg, 60, 1024, channel, rng, start=(11 * 32 + 12) * 4))
     scenario.guard = False
     scenario.wait_bus(mark)
-    scenario.send(symbols(cfg, 2 * 32, 1024, channel, rng, start=(3 * 32 + 72) * 4, superframe=256))
+    scenario.send(symbols(cfg, 4 * 32, 1024, channel, rng, start=(11 * 32 + 72) * 4,
+                          superframe=1024))
     scenario.settle()
     scenario.check_status()
     scenario.resume()
