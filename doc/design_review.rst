@@ -91,8 +91,8 @@ R-3     medium    The routed stage misses setup by 0.676 ns and   Registered hea
                                                                   ns slew at the repair on global routes
 R-4     medium    Global route overflows at 251 edges with the    As R-3; the gap went from 156 overflowed        open, ``route_overflow`` in
                   layer adjustment at 0.05.                       edges to none                                   signoff/pending: 3 edges under TopMetal1
-                                                                                                                  stripes (record 27); four attempts
-                                                                                                                  (records 25, 27, 31) missed zero
+                                                                                                                  stripes (record 27); ten attempts
+                                                                                                                  (records 25, 27, 31, 34) missed zero
 R-5     low       A pending row called the locked cell ceiling a  Row and README sentence removed; the setting    commit e517837
                   misstatement of the planned size.               is a ceiling above the estimate
 R-6     low       The grid bench run sent ``in_sosf`` every 384   Every bench run keeps each ``in_sosf`` it       every bench run, with the generator's

@@ -18,10 +18,10 @@ the AHB-Lite register file. Functions, ports and registers are given in the
 block specification and the interface specification.
 
 The figures measured on a layout in this document come from the current
-layout, that of run 32, built by ``make signoff`` from a clean clone of
-commit 3d64e8e. Its sign-off verdict was SIGNOFF OPEN: every check passed
+layout, that of run 34, built by ``make signoff`` from a clean clone of
+commit 18577ed (the layout of runs 28 and 32, rebuilt bit for bit). Its sign-off verdict was SIGNOFF OPEN: every check passed
 but the kit's density rule for TopMetal2, the chip's layer, which is listed
-as open. ``signoff run --release`` on the same build (run 33) failed on
+as open. ``signoff run --release`` on the same build (run 35) failed on
 that rule alone, so the block is not released. The clock insertion delays
 were measured on the same layout with ``flow/clock_report.tcl`` (``make
 clock-report``), and the abstract, Liberty views and parasitics described
@@ -133,7 +133,7 @@ west edge below y = 300 um.
 ---------
 
 The power of one instance on the testbench workload, at the typical corner
-in the functional mode, was measured in sign-off run 32 as given below.
+in the functional mode, was measured in sign-off run 34 as given below.
 Glitch power is not counted.
 
 ===============================  ================
@@ -152,12 +152,12 @@ Two instances                    337.2 mW
 The block's share of the static IR-drop budget is 2.5% of the supply for
 each net, counted from its TopMetal1 pins to every cell and macro pin
 inside. The drop of the chip's grid up to those pins is not part of it and
-falls to the chip's own share. Sign-off run 32 computed the static drop at
+falls to the chip's own share. Sign-off run 34 computed the static drop at
 the power of section 4.2 with ideal supplies on the 27 pin shapes of
 ``VDD`` and the 31 of ``VSS``, as given below.
 
 =====  ==========  ================================  ==========================
-Net    Limit       Measured, run 32                  Worst at
+Net    Limit       Measured, run 34                  Worst at
 =====  ==========  ================================  ==========================
 VDD    2.5%        0.142% (1.70 mV)                  x 13.64, y 1,095.88 um
 VSS    2.5%        0.112% (1.35 mV)                  x 2,693.72, y 1,546.23 um
@@ -185,7 +185,7 @@ hclk   12.5 ns     0.375 ns            0.05 ns             40 ns (25 MHz), 0.375
 
 The insertion delay runs from the clock pin of the block to the clock pin of
 each register or SRAM. It was measured with ``flow/clock_report.tcl`` on the
-layout of run 32, in one session for each corner
+layout of run 34, in one session for each corner
 holding that corner's Liberty files alone, with the final stage's
 parasitics (the nominal extraction scaled by 1.12 at the slow corner and by
 0.88 at the fast corner, unscaled at the typical corner) and the functional
@@ -204,7 +204,7 @@ typical  1.618, 1.677, 1.776          1.204, 1.208, 1.214          0.628, 0.644,
 fast     1.089, 1.125, 1.195          0.797, 0.803, 0.810          0.412, 0.432, 0.448          0.323 (0.316 to 0.329)
 =======  ===========================  ===========================  ===========================  ======================
 
-Sign-off run 32 extracts the layout afresh with its own rules and read the
+Sign-off run 34 extracts the layout afresh with its own rules and read the
 mean register arrival of ``clk`` as 2.777, 1.785 and 1.233 ns and that of
 ``hclk`` as 1.040, 0.670 and 0.460 ns at the slow, typical and fast corners,
 between 2% and 10% later than the table. The hand-off parasitics are the
@@ -294,7 +294,7 @@ is in reset is answered with ERROR.
 
 ``hresetn`` drives the fabric registers directly, so the chip must release
 it from a register on ``hclk`` within the input budget of section 6. Its
-removal slack at the fast corner was +0.168 ns in run 32. With
+removal slack at the fast corner was +0.168 ns in run 34. With
 ``test_mode`` high the reset synchronizers are bypassed and both reset pins
 act on every register directly.
 
@@ -351,7 +351,7 @@ Chains       Clock  Flops       Pins
 
 The first and last flop of every chain is clocked without a clock gate, the
 last flop has a reset, and no chain ends on the first stage of a
-synchronizer. Sign-off run 32 met the shift mode's setup by 15.503 ns at
+synchronizer. Sign-off run 34 met the shift mode's setup by 15.503 ns at
 the slow corner and its hold by 0.062 ns at the fast corner, and the
 project's scan check shifted through all 16 chains of the final netlist.
 
@@ -452,7 +452,7 @@ below.
 * The kit's extra DRC rules were not run. The GDS carries the block's own
   metal fill on Metal1 to TopMetal1 (datatype 22) inside the outline and
   outside the keep-out, and nothing on TopMetal2. The kit's density rules
-  are run on it and, in run 32, pass on every layer (Metal2, the closest,
+  are run on it and, in run 34, pass on every layer (Metal2, the closest,
   at 35.48% against 35%; Activ at 35.02%, from the cells) but TopMetal2,
   whose global density of 25% the block cannot meet since the layer is
   the chip's. The chip's fill must keep out of the block and its keep-out,
@@ -495,7 +495,7 @@ symbol ports, the AHB-Lite ports and the clock-to-output with flat timing on
 the final database, one corner to a session with its SPEF read. The
 tolerance is 20 ps or 3% of the flat time, whichever is larger, which is
 about one small buffer at the fast corner and keeps a view's error well
-inside the chip's 5% derate. On run 32's layout the largest difference was
+inside the chip's 5% derate. On run 34's layout the largest difference was
 on the setup arcs of ``ahb_haddr`` (10.4 ps or 1.2% slow, 8.0 ps fast, the
 view later than flat timing), and every other group was within 8.8 ps slow
 and 6.3 ps fast. Setup and hold in the views carry the block's
