@@ -142,12 +142,14 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 check-route: $(BUILD)/route/$(DESIGN).odb
 	python3 scripts/check_route.py $(BUILD)/route/$(DESIGN).rpt
 
-# The check must refuse a report with router violations
+# The check must refuse a report with router violations or unlisted overflow
 check-route-broken: $(BUILD)/route/$(DESIGN).odb
 	@mkdir -p $(BUILD)/check
 	sed -e 's/^router violations .*/router violations                   3/' $(BUILD)/route/$(DESIGN).rpt > $(BUILD)/check/route_broken.rpt
 	! python3 scripts/check_route.py $(BUILD)/check/route_broken.rpt
-	@echo "the route check refused the broken report"
+	sed -e 's/^global overflow .*/global overflow                     2/' $(BUILD)/route/$(DESIGN).rpt > $(BUILD)/check/route_overflow.rpt
+	! python3 scripts/check_route.py --pending /dev/null $(BUILD)/check/route_overflow.rpt
+	@echo "the route check refused the broken reports"
 
 ci: model-test
 	$(SIGNOFF) run signoff/xpic.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff-ci

@@ -54,6 +54,15 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# The first route's congestion markers stay in the block, and a route that
+# ends with none writes those old ones into its own report, so they are
+# cleared before the last route and the report holds its edges alone
+foreach category [$block getMarkerCategories] {
+  if {[$category getName] eq "Global route"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
 global_route -end_incremental -congestion_report_file $build/route/congestion.rpt
 
 # ---------------------------------------------------------------------------

@@ -34,7 +34,7 @@ def read_report(path):
         figures[f"setup_{corner}"] = float(match.group(1))
         figures[f"hold_{corner}"] = float(match.group(2))
 
-    for name in ("router violations", "antenna violations"):
+    for name in ("global overflow", "router violations", "antenna violations"):
         match = re.search(rf"^{name}\s+(\d+)\s*$", text, re.M)
         if not match:
             raise ValueError(f"{path} has no line '{name}'")
@@ -55,8 +55,11 @@ def main():
         print(f"check_route: FAIL, {error}")
         return 1
 
-    # Slack is listed as route_setup or route_hold; faults of the router are never listed
+    # Slack is listed as route_setup or route_hold, overflow as route_overflow;
+    # faults of the router are never listed
     misses = []
+    if figures["global_overflow"] and "route_overflow" not in pending:
+        misses.append(f"{figures['global_overflow']} overflowed gcell edges at global route")
     for corner in ("slow", "fast"):
         if figures[f"setup_{corner}"] < 0 and "route_setup" not in pending:
             misses.append(f"setup slack {figures[f'setup_{corner}']} ns at the {corner} corner")
