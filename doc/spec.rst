@@ -416,7 +416,7 @@ The keep-out is the die's south-east corner, 300 x 300 um.
 -----------
 
 The macros stand in two columns of three back-to-back pairs between x 350
-and 1,603 um from y 0, with a 60 um gap between the columns that holds no
+and 1,610 um from y 0, with a 67.2 um gap between the columns that holds no
 cells, and with their pins facing a 90 um pin channel in each pair (lower
 macro MX, upper R0). Pair b holds beat b of the buffer word, the west
 column lanes 0 and 1 and the east column lanes 2 and 3, so that each lane's

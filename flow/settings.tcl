@@ -43,10 +43,11 @@ set keepout_size      300.0
 # Macro block: two columns of three back-to-back pairs, pins into the channel.
 # The gap between the columns holds no cells and is the block's upright way
 # past the macros below Metal5; at 40 um it overflowed at global route by
-# 47 edges with no cells in it, at 60 um by 19 (record 27). The channels
+# 47 edges with no cells in it, at 60 um by 19 (record 27), and at 67.2 um,
+# one gcell more, the last route ends with none (record 36). The channels
 # were widened from 80 um to take the read data that leaves each pair.
 set west_strip        350.0
-set column_gap        60.0
+set column_gap        67.2
 set pin_channel       90.0
 set pair_gap          20.0
 set macro_halo_x      10.0
