@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# fill_gds.py : metal fill of the merged GDS, in tiles
+# fill_gds.py : Activ and metal fill of the merged GDS, in tiles
 # ===========================================================================
 
 import argparse
@@ -36,9 +36,16 @@ def metal_passes(upright):
 ACROSS_PASSES = metal_passes(False)
 UPRIGHT_PASSES = metal_passes(True)
 TOP_PASSES = [(6.0, 6.0, 10.0, 10.0), (5.0, 10.0, 8.2, 13.2), (10.0, 5.0, 13.2, 8.2), (5.0, 5.0, 8.2, 8.2)]
+ACTIV_PASSES = [(width, width, round(width + 1.01, 3), round(width + 1.01, 3))
+                for width in (5.0, 4.0, 3.0, 2.0, 1.5, 1.0)]
 
+# Activ fill keeps 1.12 um from every cell's and macro's outline, so it
+# lies over no cell and clears their Activ, GatPoly, Cont and NWell by the
+# kit's distances with room for the grid snap. Its "to metal" is that
+# distance to the instances.
 #           name         number  to metal  between  passes
 LAYERS = [
+    ("Activ",     1,     1.12,     1.01,    ACTIV_PASSES),
     ("Metal1",    8,     0.43,     0.43,    ACROSS_PASSES),
     ("Metal2",    10,    0.43,     0.43,    UPRIGHT_PASSES),
     ("Metal3",    30,    0.43,     0.43,    ACROSS_PASSES),
@@ -77,6 +84,13 @@ def kit_rules():
 
 
 def layer_rules(name, rules):
+    if name == "Activ":
+        to_cells = max(rules["AFil_c"], rules["AFil_c1"], rules["AFil_d"], rules["AFil_e"])
+        return {
+            "to_metal": to_cells, "between": rules["AFil_b"],
+            "min_width": rules["AFil_a1"], "max_width": rules["AFil_a"],
+            "global": (rules["AFil_g"], rules["AFil_g1"]), "window": (rules["AFil_g2"], rules["AFil_g3"]),
+        }
     if name == "TopMetal1":
         return {
             "to_metal": rules["TM1Fil_c"], "between": rules["TM1Fil_b"],
@@ -93,6 +107,8 @@ def layer_rules(name, rules):
 
 def check_table(rules):
     errors = []
+    if rules["AFil_g_w"] != rules["MFil_h_w"]:
+        errors.append("Activ and metal density windows differ in size")
     for name, _, to_metal, between, passes in LAYERS:
         limit = layer_rules(name, rules)
         if to_metal < limit["to_metal"] or between < limit["between"]:
@@ -167,6 +183,13 @@ def collect(indexes, area):
     return (region & db.Region(area)).merged()
 
 
+def instance_outlines(area):
+    region = db.Region()
+    for instance in top.each_touching_inst(area):
+        region.insert(instance.bbox())
+    return region.merged()
+
+
 def fill_tile(task):
     row, coordinates, rules = task
     name, number, to_metal, between, passes = LAYERS[row]
@@ -178,9 +201,12 @@ def fill_tile(task):
     halo = 2 * max(to_metal_dbu, between_dbu) + 1000
     near = tile.enlarged(halo, halo)
 
-    # Shapes near the tile
+    # Shapes near the tile; Activ keeps clear of the instances themselves
     sources, fill_sources = layer_sources(number)
-    metal = collect([index for index, _ in sources], near)
+    if name == "Activ":
+        metal = instance_outlines(near)
+    else:
+        metal = collect([index for index, _ in sources], near)
     drawn = collect([index for index, datatype in sources if datatype == 0], tile)
     old_fill = collect(fill_sources, near)
 
@@ -255,8 +281,10 @@ def fill_tile(task):
         errors.append(f"{name} fill off the {GRID} um grid: {len(off_grid)} in tile {tile}")
     stray = fill_here - outline
     stray += fill_here & db.Region(keepout)
+    if name == "Activ":
+        stray += fill_here & metal
     if not stray.is_empty():
-        errors.append(f"{name} fill outside the outline or in the keep-out: {stray.count()} in tile {tile}")
+        errors.append(f"{name} fill outside the outline, in the keep-out or over a cell: {stray.count()} in tile {tile}")
 
     # Density bookkeeping
     material = (drawn + fill_here).merged() & db.Region(tile)
