@@ -84,15 +84,14 @@ R-1     high      ``make signoff`` ignored the command's exit     The own checks
                   success.                                        line is SIGNOFF PASS (OPEN exits 0 too)         seen to fail on an OPEN line
 R-2     high      Nothing showed that the committed files         ``make signoff`` in a clean clone with an       run 22: every stage equal to 17E's, all
                   rebuild run 17E's passing layout.               empty build folder                              sign-off figures equal (record 22)
-R-3     medium    The routed stage misses setup by 0.676 ns and   Registered head select, one copy per lane,      closed: trial 27L +0.017 ns before the
-                  only the ECO closes it.                         and operand select copies (RTL); macros by      ECO (record 27), rebuilt by runs 28, 32;
-                                                                  beat and lane; gap blocked and 60 um; 90 um     record 25's three trials missed it
+R-3     medium    The routed stage misses setup by 0.676 ns and   Registered head select, one copy per lane,      closed: +0.200 ns before the ECO in run
+                  only the ECO closes it.                         and operand select copies (RTL); macros by      37 (records 27, 36); the ECO finds
+                                                                  beat and lane; gap blocked, 67.2 um; 90 um      nothing to mend
                                                                   channels; wires scaled per corner and 0.625
                                                                   ns slew at the repair on global routes
-R-4     medium    Global route overflows at 251 edges with the    As R-3; the gap went from 156 overflowed        open, ``route_overflow`` in
-                  layer adjustment at 0.05.                       edges to none                                   signoff/pending: 3 edges under TopMetal1
-                                                                                                                  stripes (record 27); ten attempts
-                                                                                                                  (records 25, 27, 31, 34) missed zero
+R-4     medium    Global route overflows at 251 edges with the    As R-3; narrow stacks, no rails in the gap and  closed: the last route ends with none in
+                  layer adjustment at 0.05.                       no stacks at the channel mouths; the route      run 37; trials 27P, 34U, 34W and 34X had
+                                                                  counts its own markers alone                    also ended with none (record 36)
 R-5     low       A pending row called the locked cell ceiling a  Row and README sentence removed; the setting    commit e517837
                   misstatement of the planned size.               is a ceiling above the estimate
 R-6     low       The grid bench run sent ``in_sosf`` every 384   Every bench run keeps each ``in_sosf`` it       every bench run, with the generator's

@@ -18,10 +18,11 @@ the AHB-Lite register file. Functions, ports and registers are given in the
 block specification and the interface specification.
 
 The figures measured on a layout in this document come from the current
-layout, that of run 34, built by ``make signoff`` from a clean clone of
-commit 18577ed (the layout of runs 28 and 32, rebuilt bit for bit). Its sign-off verdict was SIGNOFF OPEN: every check passed
+layout, that of run 37, built by ``make signoff`` from a clean clone of
+commit 64f508a (the layout of run 36, rebuilt bit for bit, with the new
+Activ fill). Its sign-off verdict was SIGNOFF OPEN: every check passed
 but the kit's density rule for TopMetal2, the chip's layer, which is listed
-as open. ``signoff run --release`` on the same build (run 35) failed on
+as open. ``signoff run --release`` on the same build (run 38) failed on
 that rule alone, so the block is not released. The clock insertion delays
 were measured on the same layout with ``flow/clock_report.tcl`` (``make
 clock-report``), and the abstract, Liberty views and parasitics described
@@ -61,13 +62,13 @@ Edge   Layer   Ports, in order                                                 F
 West   Metal3  ``in_valid``, ``in_sosf``, ``in_data[0]`` to ``in_data[191]``   y 496.02 to 1,310.82    4.2
 East   Metal3  ``out_valid``, ``out_sosf``, ``out_data[0]`` to                 y 330.12 to 1,765.68    about 7.4
                ``out_data[191]``
-North  Metal2  ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_haddr[0..11]``,      x 745.92 to 1,206.72    4.8
+North  Metal2  ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_haddr[0..11]``,      x 749.76 to 1,210.56    4.8
                ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``,
                ``ahb_hprot``, ``ahb_hwdata[0..31]``, ``ahb_hready``,
                ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[0..31]``,
                ``irq``
 North  Metal2  ``clk``, ``rst_n``                                              x 1,350.24, 1,359.84    9.6
-South  Metal2  ``test_mode``, ``scan_en``, then ``scan_in[k]`` and             x 1,632.96 to 2,380.32  about 22.6
+South  Metal2  ``test_mode``, ``scan_en``, then ``scan_in[k]`` and             x 1,640.16 to 2,380.32  about 22.4
                ``scan_out[k]`` in pairs for k = 0 to 15
 =====  ======  ==============================================================  ======================  ==========
 
@@ -108,7 +109,7 @@ The block has one supply ``VDD`` and one ground ``VSS``, both at the core
 voltage (1.2 V nominal, 1.08 V at the slow corner and 1.32 V at the fast
 corner). The SRAM array supply is joined to ``VDD`` inside the block. The
 pins are the TopMetal1 stripes of the block's grid, 6 um wide and upright,
-27 shapes for ``VDD`` and 31 for ``VSS``, as listed below.
+27 shapes for ``VDD`` and 28 for ``VSS``, as listed below.
 
 =====  ==============================  ======================================================
 Net    Stripes (x of the west edge)    Extent
@@ -117,33 +118,35 @@ VDD    83.52 + 100 k um, k = 0 to 26   y 11.12 to 1,795.72 um, from y 301.64 um 
                                        stripes east of x = 2,410.08 um
 VSS    33.52 + 100 k um, k = 0 to 26   y 10.71 to 1,796.13 um, from y 301.64 um for the three
                                        stripes east of x = 2,410.08 um
-VSS    972.20 um                       four pieces in the gap between the macro
-                                       columns, from y 10.71 to 1,040.13 um
+VSS    965.36 um                       one piece in the gap between the macro
+                                       columns, y 1,024.16 to 1,040.13 um
 =====  ==============================  ======================================================
 
 The chip joins the stripes from horizontal TopMetal2 stripes of its own,
 with TopVia2 arrays at every crossing of a stripe of the same net. Every one
 of the shapes of each net must be joined, because the drop of section 4.3
-was computed with all of them fed. The shortest piece is 129.78 um long
-(``VSS``, y 10.71 to 140.49 um), so a TopMetal2 pitch for each net of at
-most 120 um crosses every piece. The chip's stripes stop at the keep-out's
+was computed with all of them fed. The gap's piece of ``VSS`` is 15.97 um
+long and alone feeds the rails of the two rows above the gap's blockage,
+so the chip must cross it with a ``VSS`` stripe or strap of its own
+between y 1,024.16 and 1,040.13 um. Every other piece is at least
+1,494.08 um long. The chip's stripes stop at the keep-out's
 west edge below y = 300 um.
 
 4.2 Power
 ---------
 
 The power of one instance on the testbench workload, at the typical corner
-in the functional mode, was measured in sign-off run 34 as given below.
+in the functional mode, was measured in sign-off run 37 as given below.
 Glitch power is not counted.
 
 ===============================  ================
-Figure                           Run 32
+Figure                           Run 37
 ===============================  ================
-Total                            168.6 mW
+Total                            167.0 mW
 SRAMs                            51.0 mW
-Clock network                    22.1 mW
-Current from 1.2 V               141 mA
-Two instances                    337.2 mW
+Clock network                    21.4 mW
+Current from 1.2 V               139 mA
+Two instances                    334.0 mW
 ===============================  ================
 
 4.3 IR-drop budget
@@ -152,15 +155,15 @@ Two instances                    337.2 mW
 The block's share of the static IR-drop budget is 2.5% of the supply for
 each net, counted from its TopMetal1 pins to every cell and macro pin
 inside. The drop of the chip's grid up to those pins is not part of it and
-falls to the chip's own share. Sign-off run 34 computed the static drop at
+falls to the chip's own share. Sign-off run 37 computed the static drop at
 the power of section 4.2 with ideal supplies on the 27 pin shapes of
-``VDD`` and the 31 of ``VSS``, as given below.
+``VDD`` and the 28 of ``VSS``, as given below.
 
 =====  ==========  ================================  ==========================
-Net    Limit       Measured, run 34                  Worst at
+Net    Limit       Measured, run 37                  Worst at
 =====  ==========  ================================  ==========================
-VDD    2.5%        0.142% (1.70 mV)                  x 13.64, y 1,095.88 um
-VSS    2.5%        0.112% (1.35 mV)                  x 2,693.72, y 1,546.23 um
+VDD    2.5%        0.309% (3.70 mV)                  x 25.97, y 1,089.13 um
+VSS    2.5%        0.399% (4.78 mV)                  x 1,042.53, y 532.77 um
 =====  ==========  ================================  ==========================
 
 5. Clocks
@@ -185,7 +188,7 @@ hclk   12.5 ns     0.375 ns            0.05 ns             40 ns (25 MHz), 0.375
 
 The insertion delay runs from the clock pin of the block to the clock pin of
 each register or SRAM. It was measured with ``flow/clock_report.tcl`` on the
-layout of run 34, in one session for each corner
+layout of run 37, in one session for each corner
 holding that corner's Liberty files alone, with the final stage's
 parasitics (the nominal extraction scaled by 1.12 at the slow corner and by
 0.88 at the fast corner, unscaled at the typical corner) and the functional
@@ -199,20 +202,20 @@ the derates are 0.95 and 1.05. The SRAM lead is the mean register arrival of
 Corner   clk registers (14,658)       SRAM clock pins (12)         hclk registers (477)         SRAM lead
          min, mean, max               min, mean, max               min, mean, max               mean (least to most)
 =======  ===========================  ===========================  ===========================  ======================
-slow     2.573, 2.676, 2.838          1.940, 1.946, 1.950          1.006, 1.018, 1.062          0.730 (0.726 to 0.736)
-typical  1.618, 1.677, 1.776          1.204, 1.208, 1.214          0.628, 0.644, 0.670          0.469 (0.463 to 0.473)
-fast     1.089, 1.125, 1.195          0.797, 0.803, 0.810          0.412, 0.432, 0.448          0.323 (0.316 to 0.329)
+slow     2.838, 2.946, 3.103          2.192, 2.198, 2.206          1.037, 1.070, 1.096          0.748 (0.740 to 0.754)
+typical  1.758, 1.836, 1.930          1.359, 1.363, 1.366          0.637, 0.672, 0.684          0.473 (0.470 to 0.477)
+fast     1.176, 1.228, 1.284          0.905, 0.913, 0.918          0.417, 0.446, 0.454          0.315 (0.310 to 0.323)
 =======  ===========================  ===========================  ===========================  ======================
 
-Sign-off run 34 extracts the layout afresh with its own rules and read the
-mean register arrival of ``clk`` as 2.777, 1.785 and 1.233 ns and that of
-``hclk`` as 1.040, 0.670 and 0.460 ns at the slow, typical and fast corners,
-between 2% and 10% later than the table. The hand-off parasitics are the
+Sign-off run 37 extracts the layout afresh with its own rules and read the
+mean register arrival of ``clk`` as 3.032, 1.924 and 1.314 ns and that of
+``hclk`` as 1.091, 0.695 and 0.469 ns at the slow, typical and fast corners,
+between 2% and 7% later than the table. The hand-off parasitics are the
 final stage's, so the chip's timing will see the figures of the table.
 
-Run 32 also found the clock pin slew at the typical corner at most 73.6 ps
+Run 37 also found the clock pin slew at the typical corner at most 56.1 ps
 (limit 150 ps), and every register that a port launches or captures within
-0.068 ns of its clock's mean arrival (limit 0.5 ns), on all three corners.
+0.128 ns of its clock's mean arrival (limit 0.5 ns), on all three corners.
 
 5.3 Balancing the chip's tree
 -----------------------------
@@ -223,8 +226,8 @@ is part of the block and leads the registers on purpose (block
 specification, section 6.4), so it is no target for the chip. Note that the
 Liberty views give the block's clock tree paths as the earliest and the
 latest sink, and the earliest is an SRAM clock pin (``min_clock_tree_path``
-of ``clk`` 1.88 ns at the slow corner and the smallest input slew, against
-the latest register's 2.78 ns). A tool that balances to the Liberty's
+of ``clk`` 2.13 ns at the slow corner and the smallest input slew, against
+the latest register's 3.04 ns). A tool that balances to the Liberty's
 minimum, or to the middle of minimum and maximum, clocks the block early
 against its registers.
 
@@ -240,7 +243,7 @@ registers on average to the moment the data settles at the block's pin, and
 an output delay of 2.5 ns leaves the chip 2.5 ns from the block's pin to its
 capturing register, both with the chip's registers clocked at that mean
 arrival. At the slow corner, with the mean of section 5.2, an input must
-settle within 2.676 + 2.8 = 5.476 ns after the ``clk`` edge at the block's
+settle within 2.946 + 2.8 = 5.746 ns after the ``clk`` edge at the block's
 pin. The minimum delays of 0 ns mean that an input must not change before
 the mean arrival, and that the chip's register after an output must have
 its hold time covered by the chip's own path. The budgets are given below.
@@ -294,7 +297,7 @@ is in reset is answered with ERROR.
 
 ``hresetn`` drives the fabric registers directly, so the chip must release
 it from a register on ``hclk`` within the input budget of section 6. Its
-removal slack at the fast corner was +0.168 ns in run 34. With
+removal slack at the fast corner was +0.297 ns in run 37. With
 ``test_mode`` high the reset synchronizers are bypassed and both reset pins
 act on every register directly.
 
@@ -351,8 +354,8 @@ Chains       Clock  Flops       Pins
 
 The first and last flop of every chain is clocked without a clock gate, the
 last flop has a reset, and no chain ends on the first stage of a
-synchronizer. Sign-off run 34 met the shift mode's setup by 15.503 ns at
-the slow corner and its hold by 0.062 ns at the fast corner, and the
+synchronizer. Sign-off run 37 met the shift mode's setup by 15.184 ns at
+the slow corner and its hold by 0.079 ns at the fast corner, and the
 project's scan check shifted through all 16 chains of the final netlist.
 
 9.2 Test-mode pins
@@ -382,7 +385,7 @@ patterns cannot set.
 
 The delay buffer holds twelve ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros of
 the kit, 596.48 x 118.78 um each, in two columns of three back-to-back pairs
-(x 349.92 to 946.40 um and 1,006.56 to 1,603.04 um, y 11.34 to 1,033.54 um).
+(x 349.92 to 946.40 um and 1,013.76 to 1,610.24 um, y 11.34 to 1,033.54 um).
 Pair b holds beat b of the buffer word, the west column lanes 0 and 1 and
 the east column lanes 2 and 3.
 Their pins are tied or driven as below.
@@ -450,10 +453,11 @@ below.
   Liberty at each corner, among them the clock-to-output of 5.3 ns of the
   6.25 ns period at the slow corner.
 * The kit's extra DRC rules were not run. The GDS carries the block's own
-  metal fill on Metal1 to TopMetal1 (datatype 22) inside the outline and
-  outside the keep-out, and nothing on TopMetal2. The kit's density rules
-  are run on it and, in run 34, pass on every layer (Metal2, the closest,
-  at 35.48% against 35%; Activ at 35.02%, from the cells) but TopMetal2,
+  fill (datatype 22) inside the outline and outside the keep-out: Activ
+  fill clear of every cell and macro, and metal fill on Metal1 to
+  TopMetal1, with nothing on TopMetal2. The kit's density rules are run on
+  it and, in run 37, pass on every layer (Activ at 37.47%, 34.94% from the
+  cells alone; Metal2, the closest, at 35.94% against 35%) but TopMetal2,
   whose global density of 25% the block cannot meet since the layer is
   the chip's. The chip's fill must keep out of the block and its keep-out,
   and the chip's own density rules judge the whole die, TopMetal2 included.
@@ -479,7 +483,7 @@ other before they are handed off. The views are listed below.
 =================  ===========================================================
 View               Content
 =================  ===========================================================
-GDS                the block, merged with the kit's cell and SRAM layouts, with its metal fill
+GDS                the block, merged with the kit's cell and SRAM layouts, with its own fill
 LEF                the abstract, with pins, supply stripes and obstructions
 Liberty            timing views at the slow and fast corners
 Netlists           Verilog of the final layout, with and without supply pins
@@ -495,9 +499,9 @@ symbol ports, the AHB-Lite ports and the clock-to-output with flat timing on
 the final database, one corner to a session with its SPEF read. The
 tolerance is 20 ps or 3% of the flat time, whichever is larger, which is
 about one small buffer at the fast corner and keeps a view's error well
-inside the chip's 5% derate. On run 34's layout the largest difference was
-on the setup arcs of ``ahb_haddr`` (10.4 ps or 1.2% slow, 8.0 ps fast, the
-view later than flat timing), and every other group was within 8.8 ps slow
-and 6.3 ps fast. Setup and hold in the views carry the block's
+inside the chip's 5% derate. On run 37's layout the largest difference was
+on the setup arcs of ``ahb_haddr`` (13.0 ps or 2.6% slow, 8.2 ps fast, the
+view later than flat timing), and every other group was within 8.7 ps slow
+and 6.0 ps fast. Setup and hold in the views carry the block's
 derates but not clock uncertainty, which the chip adds.
 

@@ -17,8 +17,9 @@ the GDS and the picture, and was judged with
 ``signoff run --only clocks,electrical,slack``. Pass B took the run 04
 checkpoint through the same stages after the changes below.
 
-.. image:: xpic_routed.png
-   :width: 800
+The routed picture of run 12B that stood here was replaced with later
+layouts; ``xpic_routed.png`` now shows the current one (the list of runs
+names it).
 
 2. Pass A
 =========

@@ -144,7 +144,9 @@ other edges, at the north mouth of the column gap (x 986 to 994 um, y
 1,008 to 1,030 um), overflowed by one track each, from prefetch and
 repair buffer nets. The routed stage missed by 0.290 ns on one end (the
 lane 3 select copy to ``lane_data[147]``). Not taken, since its routed
-stage missed and the overflow count stayed at 3.
+stage missed and the overflow count stayed at 3. (Record 36 found that
+P's last global route had ended with no overflow: the route stage counted
+the markers of a report that still held the first route's three edges.)
 
 Trials F, G (as H's blockage), H, J, K and L were taken into the flow
 (commits 5ddaed9, 9774648 and c51568f). ``make signoff`` from a clean clone

@@ -55,8 +55,10 @@ minutes.
   within half a stripe pitch (50 um) of a macro column's edge, the
   channels' mouths (1,195 vias removed). Those rails are fed from the next
   stripes of their net, 200 um apart in place of 100.
-* **34V**: run 32's grid with the column gap widened from 60 to 67.2 um,
-  one gcell more of upright passage.
+* **34V**: as 34U, with the column gap widened from 60 to 67.2 um, one
+  gcell more of upright passage. (This record first gave 34V as run 32's
+  grid with the wider gap; its grid log shows 34U's, with 212 gap rows set
+  aside and 1,195 vias removed at the mouths, corrected in record 36.)
 * **34W**: 34U's placement and tree, with a second full global route after
   the repair in place of the incremental one alone.
 * **34X**: 34U with the two faults that sign-off found in it mended
@@ -77,7 +79,9 @@ Trial  Placement  Global, 1st  Overflow  Detailed route (TNS)    Hold
 
 Overflow is the route stage's, after the repair on global routes, at the
 layer adjustment of 0.05, and the first pass counts the markers of each
-run's first congestion report. The slack columns are the stage reports' at
+run's first congestion report. (Record 36 found that the last routes of
+34U, 34W and 34X had ended with no overflow, and that the stage had
+counted their first routes' markers, which the report still held.) The slack columns are the stage reports' at
 the slow corner on the scaled SPEF, hold at the fast corner. No trial had a
 router or antenna violation.
 

@@ -51,7 +51,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 27K  130,193 (new)       route    -0.124     -0.12      +0.052  2         0      2,418,475        not run
 27L  130,193 (new)       route    +0.017     0          +0.057  3         0      2,441,210        not run
 27M  130,193 (new)       route    -0.188     -0.30      +0.055  1         0      2,456,405        not run
-27P  130,193 (new)       route    -0.290     -0.29      +0.063  3         0      2,437,242        not run
+27P  130,193 (new)       route    -0.290     -0.29      +0.063  0         0      2,437,242        not run
 28   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        clean clone, FAIL, record
 29   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        --record, PARTIAL
 30   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        --release, FAIL, density
@@ -61,13 +61,18 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 33   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        --release, FAIL, TM2.c
 34S  130,193             route    -0.060     -0.06      +0.051  2         0      2,456,001        not run
 34T  130,193             route    -0.466     -0.47      +0.042  3         0      2,467,060        not run
-34U  130,193             route    +0.090     0          +0.039  1         0      2,455,310        not run
+34U  130,193             route    +0.090     0          +0.039  0         0      2,455,310        not run
 34V  130,193             route    +0.119     0          +0.060  2         0      2,443,110        not run
-34W  130,193             global   -0.135     -3.64      +0.058  1         n/a    not kept         not run
-34X  130,193             route    -0.165     -0.94      +0.022  1         0      2,445,470        grid only, PASS
+34W  130,193             global   -0.135     -3.64      +0.058  0         n/a    not kept         not run
+34X  130,193             route    -0.165     -0.94      +0.022  0         0      2,445,470        grid only, PASS
 34A  130,181             eco      +0.108     0          +0.071  1         n/a    2,461,299        clean clone, stopped, grid FAIL
 34   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        clean clone, OPEN, TM2.c
 35   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        --release, FAIL, TM2.c
+36Y  130,193             route    +0.200     0          +0.056  0         0      2,436,197        --only, 4 passed
+36D  130,181             drc      +0.106     0          +0.062  3         0      2,444,258        drc only, TM2.c
+36   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, FAIL, AFil.g
+37   130,181             signoff  RESULT37
+38   130,181             signoff  RESULT38
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -77,8 +82,7 @@ and the placed block) in ``04_placed_block.rst`` with the layout picture
 macros.
 
 Runs 10 to 12 are recorded in ``10_clock_tree.rst``, ``11_global_route.rst``
-and ``12_routed_block.rst`` with the routed picture ``xpic_routed.png``, and
-run 13 in ``13_first_signoff.rst``. Runs 12B and 13 carry a netlist of the
+and ``12_routed_block.rst``, and run 13 in ``13_first_signoff.rst``. Runs 12B and 13 carry a netlist of the
 inversion from before commit 122efeb, so their equivalence with the frozen
 RTL fails.
 
@@ -90,8 +94,7 @@ scales each corner, so those figures are not comparable with the nominal
 ones of runs 12 to 16. Run 18 was a trial of an RTL change in a scratch copy, not
 taken; its figures are at detailed routing (the ECO was stopped). Runs 19
 to 21 are the whole sign-off of run 17E's layout (``19_signoff_met.rst``),
-whose figures come from sign-off's own extraction; the routed picture
-``xpic_routed.png`` shows that layout. Early sign-off was run on the placed
+whose figures come from sign-off's own extraction. Early sign-off was run on the placed
 DEF of run 17 (``make early``, PARTIAL with no failure), which runs 17A
 to 17E share. Sign-off's ``--only slack,electrical,clocks`` on run 17A's
 final layout read setup at -0.108 ns on one endpoint (record 17). Hold is
@@ -129,8 +132,7 @@ whose layout it shares; 31R's are the routed stage's, before the ECO.
 Run 32 is ``make signoff`` from a clean clone of commit 3d64e8e, which
 rebuilt run 28's layout bit for bit with the new fill and ended SIGNOFF
 OPEN, on TM2.c alone, and run 33 ``--release`` on the same build
-(``32_clean_signoff_open.rst``). The routed picture ``xpic_routed.png``,
-made from run 28, shows this same layout. ``xpic_fill_metal2.png`` is
+(``32_clean_signoff_open.rst``). ``xpic_fill_metal2.png`` is
 Metal2 of run 32's filled GDS in the window x 1,800 to 1,860 um, y 1,000
 to 1,040 um (wires blue, fill orange), generated by ``make fill-picture``
 (``scripts/fill_picture.py``) on that build.
@@ -146,3 +148,22 @@ and ended SIGNOFF OPEN on TM2.c alone, and run 35 ``--release`` on the same
 build (``34_grid_trials_and_clean_signoff.rst``). The trials' figures are
 the routed stage's before the ECO (34W's the global route's), 34A's the
 ECO stage's.
+
+Until record 36 the route stage counted the markers of its last congestion
+report, which after a last global route that ended with no overflow held
+the first route's markers. The overflow of trials 27P, 34U, 34W and 34X is
+given here as their logs show it, none, where records 27 and 34 gave the
+first route's count (3, 1, 1 and 1). The logs of trials 27E to 27K and 27M
+are not kept, so their figures were not read again.
+
+Run 36Y is trial Y of record 36 (trial 34X's grid with a 67.2 um column
+gap) in a scratch copy of the flow, with its routed stage's figures and
+sign-off's ``grid``, ``slack``, ``electrical`` and ``clocks`` on its final
+database. Run 36D is sign-off's ``drc`` alone on run 34's build. Run 36 is
+``make signoff`` from a clean clone of commit fac47cb, which rebuilt trial
+36Y's layout bit for bit and failed on the kit's global Activ density rule
+(AFil.g) with TM2.c open. Run 37 is ``make signoff`` from a clean clone of
+commit 64f508a, with Activ fill, on the same layout, and run 38
+``--release`` on run 37's build (``36_overflow_count_and_activ_fill.rst``). The routed picture ``xpic_routed.png`` was made by ``make routed-picture``
+from run 36's final DEF, which run 37 rebuilt bit for bit.
+Runs 36 to 38 give sign-off's figures, 36Y its routed stage's.
