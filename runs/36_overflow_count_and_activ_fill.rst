@@ -56,16 +56,20 @@ Trial  First route  Reported, last      Last route
 34V    none         2                   2
 34W    1 edge       1                   none (both routes)
 34X    1 edge       1                   none
+34A    1 edge       1                   none
 36Y    4 edges      4                   none
 =====  ===========  ==================  ==================
 
-So trials 27P, 34U, 34W and 34X had already reached detailed routing with no
-overflow, and records 27 and 34 gave their first routes' edges as the last
-routes' (for 34U, "one edge alone in both passes"; for 27P, "three other
+So trials 27P, 34U, 34W and 34X, and run 34A (34U's grid built from a
+clean clone, with 34U's routed stage), had already reached detailed routing
+with no overflow, and records 27 and 34 gave their first routes' edges as
+the last routes' (for 34U, "one edge alone in both passes"; for 27P, "three other
 edges, at the north mouth of the column gap"). Runs 28, 32 and 34 (run 32's
 layout) did end with three edges, which their logs count again in the last
-route. The logs of trials 27E to 27K and 27M are no longer kept, so their
-figures (1 edge for 27J and 27M among them) were not re-read.
+route. The logs of 31R and 34A were read for the warning alone and then
+removed with their scratch folders. The logs of trials 27E to 27K and 27M
+are no longer kept, so their figures (1 edge for 27J and 27M among them)
+were not read again.
 
 The route script now clears the block's congestion markers before the last
 global route (commit 9083193), so that the report holds that route's edges

@@ -65,7 +65,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 34V  130,193             route    +0.119     0          +0.060  2         0      2,443,110        not run
 34W  130,193             global   -0.135     -3.64      +0.058  0         n/a    not kept         not run
 34X  130,193             route    -0.165     -0.94      +0.022  0         0      2,445,470        grid only, PASS
-34A  130,181             eco      +0.108     0          +0.071  1         n/a    2,461,299        clean clone, stopped, grid FAIL
+34A  130,181             eco      +0.108     0          +0.071  0         n/a    2,461,299        clean clone, stopped, grid FAIL
 34   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        clean clone, OPEN, TM2.c
 35   130,181             signoff  +0.106     0          +0.062  3         0      2,444,258        --release, FAIL, TM2.c
 36Y  130,193             route    +0.200     0          +0.056  0         0      2,436,197        --only, 4 passed
@@ -151,9 +151,9 @@ ECO stage's.
 
 Until record 36 the route stage counted the markers of its last congestion
 report, which after a last global route that ended with no overflow held
-the first route's markers. The overflow of trials 27P, 34U, 34W and 34X is
-given here as their logs show it, none, where records 27 and 34 gave the
-first route's count (3, 1, 1 and 1). The logs of trials 27E to 27K and 27M
+the first route's markers. The overflow of trials 27P, 34U, 34W and 34X and
+of run 34A is given here as their logs show it, none, where records 27 and
+34 gave the first route's count (3, 1, 1, 1 and 1). The logs of trials 27E to 27K and 27M
 are not kept, so their figures were not read again.
 
 Run 36Y is trial Y of record 36 (trial 34X's grid with a 67.2 um column
