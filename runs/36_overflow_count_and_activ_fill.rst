@@ -317,9 +317,15 @@ The committed generator and its cases are unchanged.
 11. Continuous integration
 ==========================
 
-``.ci/run`` was started from a clean clone of this record's commit with an
-empty HOME after run 37; its result was not in when this record was
-written.
+``.ci/run`` from a clean clone of commit 63d6c2c, whose flow is run 37's,
+with an empty HOME passed in 1,218 s, beside run 38: the command's
+design, bench, coverage and mutants checks (mutants 314 s; lock N/A in a
+clone outside the project's usual place), placement,
+early sign-off, the floorplan check with its broken copy refused, the
+route (no overflow, +0.200 ns before the ECO), the route check with both
+broken reports refused (router violations, and two overflowed edges with
+nothing listed), and the layout netlist's equivalence with the RTL.
+``signoff lock`` in the working copy at commit c2a5073 gave LOCK PASS.
 
 12. What stays open
 ===================
