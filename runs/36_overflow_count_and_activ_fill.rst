@@ -293,7 +293,16 @@ the integration notes (section 4.1) say so.
 
 ``signoff run signoff/xpic.toml --release -j 8`` on run 37's build was
 started when run 37's ``make signoff`` ended, with the views built beside
-it. Its verdict was not in when this record was written.
+it, and took 3,622 s. It ended::
+
+    SIGNOFF FAIL xpic (not signed off): 28 passed; failed: drc;
+    not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars let nothing stay open, so the pending TM2.c row no longer
+holds ``drc`` open, and it fails on that rule alone (3 of 4 items passed,
+3,598 s). ``mutants`` on the design's own bench alone passed (2,462 s,
+survivor 98 as before), LVS passed, and the record check passed on its 18
+items. The block is not released.
 
 9. TM2.c under signoff 1.6d
 ===========================

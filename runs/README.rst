@@ -72,7 +72,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 36D  130,181             drc      +0.106     0          +0.062  3         0      2,444,258        drc only, TM2.c
 36   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, FAIL, AFil.g
 37   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, OPEN, TM2.c
-38   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        --release, running
+38   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        --release, FAIL, TM2.c
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
