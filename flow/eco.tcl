@@ -215,10 +215,14 @@ set antennas   [check_antennas -report_file $build/eco/antenna.rpt]
 # Checkpoint and reports
 # ---------------------------------------------------------------------------
 
-# A block that needs no repair goes on as routed
+# A block that needs no repair goes on as routed. The copies get the time
+# of this run, since a copy keeps the routed files' time and make would
+# then take the stage for out of date on every call.
 if {!$rounds} {
-  file copy -force $build/route/$design.odb $build/eco/$design.odb
-  file copy -force $build/route/$design.def $build/eco/$design.def
+  foreach suffix {odb def} {
+    file copy -force $build/route/$design.$suffix $build/eco/$design.$suffix
+    file mtime $build/eco/$design.$suffix [clock seconds]
+  }
 }
 
 foreach clock {clk hclk} {
