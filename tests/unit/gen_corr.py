@@ -146,6 +146,17 @@ def main():
     stream.field(cfg, beats, gap_rate=0.05)
     stream.idle(4)
 
+    # The engines see only the chip signs, so one code on both polarizations
+    # drives all eight parts onto one rail, and the field's tail backs them off
+    same = model.Config(code_log2=3, code_x=5, code_y=5)
+    for sign in (1, -1):
+        amplitude = (sign * 2047,) * 4
+        beats = [pilot_beat(same, b, amplitude) for b in range(LONG_FIELD)]
+        beats += [pilot_beat(same, b, tuple(-part for part in amplitude))
+                  for b in range(LONG_FIELD, LONG_FIELD + 3000)]
+        stream.field(same, beats, gap_rate=0.05)
+        stream.idle(4)
+
     stream.write(args.out)
     print(f"gen_corr: cycles={len(stream.cycles)} fields={stream.fields} "
           f"saturated={stream.saturated}")
