@@ -179,3 +179,71 @@ bench-figures-fault: scripts/bench_figures.py signoff/xpic.limits.toml
 	grep -q 'unparsed line: FIGURE latency_cycles twelve' $(CHECKS)/bench-fault/short.txt
 	@grep -h 'BENCH FIGURES FAIL' $(CHECKS)/bench-fault/late.txt $(CHECKS)/bench-fault/short.txt
 	@echo "the figures script refused the late and the incomplete logs"
+
+# ---------------------------------------------------------------------------
+# Unit testbenches
+# ---------------------------------------------------------------------------
+
+.PHONY: unit unit-mutant
+
+UNIT        := $(CHECKS)/unit
+UNIT_BENCH  := corr apply interp tracker matinv ahb dbuf
+UNIT_COMMON := rtl/xpic_pkg.sv rtl/xpic_clock_gate.sv tests/unit/sg13g2_slgcp_1_model.sv
+
+unit_corr_rtl    := rtl/xpic_corr.sv
+unit_apply_rtl   := rtl/xpic_apply.sv
+unit_interp_rtl  := rtl/xpic_interp.sv
+unit_tracker_rtl := rtl/xpic_sf_tracker.sv
+unit_matinv_rtl  := rtl/xpic_recip_table.sv rtl/xpic_recip.sv rtl/xpic_matinv.sv
+unit_ahb_rtl     := rtl/xpic_sync.sv rtl/xpic_reset_sync.sv rtl/xpic_cdc_handshake.sv rtl/xpic_ahb_regs.sv
+unit_dbuf_rtl    := rtl/xpic_sram_256x48.sv rtl/xpic_dbuf.sv \
+                    $(KIT)/sg13g2_sram/verilog/$(MACRO).v \
+                    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+unit_corr_vectors    := $(UNIT)/corr.vec
+unit_apply_vectors   := $(UNIT)/apply.vec
+unit_interp_vectors  := $(UNIT)/interp.vec
+unit_tracker_vectors := $(UNIT)/tracker.vec
+unit_matinv_vectors  := tests/unit/matinv_vectors.hex
+
+unit_corr_pass    := ^corr_tb: PASS
+unit_apply_pass   := ^apply_tb: PASS
+unit_interp_pass  := ^interp_tb: PASS
+unit_tracker_pass := ^tracker_tb: PASS
+unit_matinv_pass  := ^[0-9]* passed, 0 failed
+unit_ahb_pass     := ^ahb_tb: [0-9]* passed, 0 failed
+unit_dbuf_pass    := ^[0-9]* passed, 0 failed
+
+# Vectors from the reference model
+$(UNIT)/%.vec: tests/unit/gen_%.py model/xpic_model.py
+	@mkdir -p $(@D)
+	python3 tests/unit/gen_$*.py --out $@ > $(@D)/gen_$*.log
+
+define unit_rule
+$(UNIT)/$(1).log: $(UNIT_COMMON) tests/unit/$(1)_tb.sv $(unit_$(1)_rtl) $(unit_$(1)_vectors)
+	@mkdir -p $$(@D)
+	$(SIMULATE) --top $(1)_tb $(UNIT_COMMON) $(unit_$(1)_rtl) tests/unit/$(1)_tb.sv $(addprefix +vectors=,$(unit_$(1)_vectors)) > $$@.new 2>&1 \
+	  || { tail -20 $$@.new; exit 1; }
+	@grep -q '$(unit_$(1)_pass)' $$@.new || { tail -20 $$@.new; echo "$(1)_tb: no pass line"; exit 1; }
+	@mv $$@.new $$@
+	@grep -h '$(unit_$(1)_pass)' $$@ | sed 's/^/$(1): /'
+endef
+
+$(foreach bench,$(UNIT_BENCH),$(eval $(call unit_rule,$(bench))))
+
+unit: $(addprefix $(UNIT)/,$(addsuffix .log,$(UNIT_BENCH)))
+
+# The top-level testbench cannot bring an accumulator near its 28-bit limit,
+# so sign-off's mutant that holds the positive saturation term of the h11
+# accumulator's imaginary part at 1 survives there. The correlation bench
+# reaches it: the copy must fail with h11's imaginary part (part 1) held on
+# the positive rail.
+unit-mutant: $(UNIT)/corr.vec $(UNIT_COMMON) tests/unit/corr_tb.sv rtl/xpic_corr.sv
+	@mkdir -p $(UNIT)/mutant
+	sed -e "s/if (!negative \&\& carry \&\& high ==/if (1'b1 \&\& high ==/" rtl/xpic_corr.sv > $(UNIT)/mutant/xpic_corr.sv
+	! cmp -s rtl/xpic_corr.sv $(UNIT)/mutant/xpic_corr.sv
+	! $(SIMULATE) --top corr_tb $(UNIT_COMMON) $(UNIT)/mutant/xpic_corr.sv tests/unit/corr_tb.sv \
+	  +vectors=$(UNIT)/corr.vec > $(UNIT)/mutant/corr.log 2>&1
+	grep -q '^corr_tb: cycle [0-9]* part 1 got 134217727 expected' $(UNIT)/mutant/corr.log
+	@grep -m 1 'part 1 got' $(UNIT)/mutant/corr.log
+	@echo "the correlation bench caught the held saturation term"
