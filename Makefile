@@ -152,6 +152,7 @@ check-route-broken: $(BUILD)/route/$(DESIGN).odb
 	@echo "the route check refused the broken reports"
 
 ci: model-test
+	$(MAKE) unit unit-mutant
 	$(SIGNOFF) run signoff/xpic.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) early

@@ -98,10 +98,11 @@ R-6     low       The grid bench run sent ``in_sosf`` every 384   Every bench ru
                   symbols, below the 1,024-symbol minimum, and    drives, dropped ones too, at least 1,024        driven and accepted spacing assertions
                   six other runs placed accepted beats 128 to     symbols after the one before, with the cases    (record 34)
                   880 symbols apart.                              it had, in longer runs
-R-7     low       Mutants 24 and 98 survived.                     24: the specification states what a period      ``test=longperiod`` catches 24; 98 stays
-                                                                  above 2,048 does, and a run checks it. 98: the  a survivor (section 4.1)
-                                                                  h11 accumulator cannot come within 32,768 of
-                                                                  its limit
+R-7     low       Mutants 24 and 98 survived.                     24: the specification states what a period      ``test=longperiod`` catches 24; 98
+                                                                  above 2,048 does, and a run checks it. 98: the  survives the top-level testbench, and the
+                                                                  h11 accumulator cannot come within 32,768 of    correlation unit bench catches it
+                                                                  its limit from the ports, so a unit bench       (``make unit-mutant``, section 4.1)
+                                                                  drives it there
 ======  ========  ==============================================  ==============================================  ==========================================
 
 4.1 Mutant 98
@@ -114,5 +115,17 @@ longest supported field of 512 symbols reaches about 2^20, and any field
 start reloads the accumulator, while the tracker's field counter ends a
 pilot run after about 256 beats whatever is programmed. No input of the
 block reaches the mutant, and the block is not changed to remove it. It
-still survives with every bench run keeping the 1,024-symbol spacing
-(record 34).
+still survives the top-level testbench with every run keeping the
+1,024-symbol spacing (record 34), and sign-off's mutant check, which runs
+that testbench alone, lists it as a survivor.
+
+The correlation engines' unit bench drives the engines directly. Two of
+its fields carry one Walsh code on both polarizations for 17,000 beats, so
+that all eight accumulator parts reach the positive rail (and, in the
+second, the negative one), and then 3,000 beats of the opposite sign, which
+must bring them back off the rail before the field ends. ``make
+unit-mutant`` runs that bench on a copy of the engine with the positive
+saturation term held at 1, and requires it to fail with h11's imaginary
+part held at 134,217,727 where the reference model gives 109,653,727.
+Continuous integration runs it with the seven unit benches (``make
+unit``).
