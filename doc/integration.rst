@@ -26,7 +26,11 @@ as open. ``signoff run --release`` on the same build (run 38) failed on
 that rule alone, so the block is not released. The clock insertion delays
 were measured on the same layout with ``flow/clock_report.tcl`` (``make
 clock-report``), and the abstract, Liberty views and parasitics described
-are the hand-off views of the same layout (``make handoff``). Every
+are the hand-off views of the same layout (``make handoff``). Run 39, a
+later ``make signoff`` from a clean clone of commit 9a39260, rebuilt the
+same layout (its DEF byte for byte, its GDS shape for shape) with every
+sign-off figure, timing view, clock report and views check equal to run
+37's, and its ``--release`` (run 40) failed on the same rule alone. Every
 measured figure will be replaced by that of the release run. The outline,
 pins, supply stripes, keep-out, port budgets, reset lengths and scan chains
 are set by the floorplan and grid scripts, the constraints and the

@@ -73,6 +73,8 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 36   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, FAIL, AFil.g
 37   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, OPEN, TM2.c
 38   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        --release, FAIL, TM2.c
+39   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, OPEN, TM2.c
+40   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        --release, FAIL, TM2.c
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -166,4 +168,7 @@ database. Run 36D is sign-off's ``drc`` alone on run 34's build. Run 36 is
 commit 64f508a, with Activ fill, on the same layout, and run 38
 ``--release`` on run 37's build (``36_overflow_count_and_activ_fill.rst``). The routed picture ``xpic_routed.png`` was made by ``make routed-picture``
 from run 36's final DEF, which run 37 rebuilt bit for bit.
-Runs 36 to 38 give sign-off's figures, 36Y its routed stage's.
+Runs 36 to 38 give sign-off's figures, 36Y its routed stage's. Run 39 is
+``make signoff`` from a clean clone of commit 9a39260, which rebuilt run
+37's layout (its DEF byte for byte), and run 40 ``--release`` on run 39's
+build (``39_rebuild_and_unit_benches.rst``).

@@ -1,0 +1,179 @@
+.. ===========================================================================
+.. 39_rebuild_and_unit_benches.rst : clean rebuild, release bars, unit benches
+.. ===========================================================================
+
+==================================================================
+Run 39: a clean rebuild, the release bars and the unit benches
+==================================================================
+
+1. What was run
+===============
+
+* Run 39: ``make signoff`` from a clean clone of commit 9a39260, whose
+  only flow change since run 37 is the ECO stage's file times (section 2),
+  then ``make handoff``, ``make check-views`` and ``make clock-report`` on
+  its build.
+* Run 40: ``signoff run signoff/xpic.toml --release -j 8`` on run 39's
+  build, beside the views.
+* Run 40X: sign-off's ``drc`` alone with the kit's extra rules, on run
+  37's build, from a scratch configuration outside the repository
+  (section 5).
+* The seven unit benches and the correlation bench on the held
+  saturation term, now in make (section 6).
+* Continuous integration from a clean clone with an empty HOME (section
+  7).
+
+All of it ran under signoff 1.6d, with six layout threads.
+
+2. The ECO stage's file times
+=============================
+
+When the routed block needs no repair, the ECO stage copies the routed
+database. The copy kept the routed file's time, which is older than the
+stage's input stamp, so make took the stage for out of date and ran it
+again on each later call. The copies now get the time of the run. In run
+39 the copy carries 14:28:12 against the stamp's 14:27:31, and the routed
+file's 14:26:50.
+
+3. Run 39: the rebuild
+======================
+
+``make signoff`` took 4,256 s and rebuilt run 37's layout. The netlist of
+synthesis (``e8671d8d714e``), the placed DEF and the final DEF
+(``6cb4531a16f1``) are equal to run 37's byte for byte. The merged and
+filled GDS holds the same shapes as run 37's (KLayout's layout comparison
+finds them identical), while its bytes differ in the library's time
+stamps and in the order of the fill shapes. All 91 figures of the
+sign-off report are equal to run 37's, but the simulator's time. The
+verdict was::
+
+    OPEN  drc          3 of 4 items passed, 3085 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ...
+    SIGNOFF OPEN xpic (not signed off): 28 passed; open: drc; not applicable: lock, frozen, rebuilt, levels, faults
+
+The own checks all passed, and the target then failed on the verdict::
+
+    check_route: PASS (setup_slow 0.2, hold_slow 0.242, setup_fast 2.547, hold_fast 0.056, global_overflow 0, ...)
+    SCAN PASS 16 chains, 15135 flops, 4625 bits compared
+    LOOP SLACK PASS 16 loops, worst 0.570 ns at u_corr_h22.acc_im
+    BENCH FIGURES PASS
+    sign-off verdict is not SIGNOFF PASS (exit status 0): SIGNOFF OPEN ...
+
+``make handoff`` built every view, and its manifest names commit 9a39260
+with no difference from it. Every view but the GDS has the checksum of
+run 37's view. ``make check-views`` gave a report equal to run 37's
+(largest difference 13.0 ps), and ``make clock-report`` gave reports equal
+to run 37's at all three corners.
+
+The figures below are those of run 39.
+
+====================================  ==================
+Figure                                Run 39
+====================================  ==================
+Setup, slow corner                    +0.214 ns
+Hold, fast corner                     +0.079 ns
+Shift mode setup, slow corner         +15.184 ns
+Routed stage setup, before the ECO    +0.200 ns
+Global route overflow, last route     none
+Static IR drop, VDD and VSS           0.309%, 0.399%
+Power, typical                        167.0 mW
+Clock pin slew, typical               56.1 ps
+Port registers off the mean           0.128 ns
+====================================  ==================
+
+4. Run 40: the release bars
+===========================
+
+The release run took 3,640 s and failed on TM2.c alone, as run 38 did::
+
+    FAIL  drc          3 of 4 items passed, 3614 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF FAIL xpic (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, rebuilt, levels, faults
+
+``mutants`` on the design's own testbench passed with survivor 98 as
+before, and the record check passed on its 18 items. TM2.c was tried
+again under signoff 1.6d in runs 39 and 40. Neither the command nor the
+kit's decks have changed since run 37, and the row stays a 'tool:' row.
+The block is not signed off and not released.
+
+5. Run 40X: the kit's extra rules
+=================================
+
+The whole sign-off leaves the kit's extra rules out, as a release of a
+block over 10,000 cells does. To learn what they find, sign-off's ``drc``
+was run alone with ``extra_rules = true`` and ``density = false`` in a
+scratch copy of the configuration, placed in run 37's clone and not
+committed (``--only drc -j 4``), on run 37's build, whose GDS holds the
+same shapes as run 39's. It was started beside run 40 and the views.
+
+Memory ran out while run 40's own DRC, LVS and the views ran beside it.
+The probe's processes had been given the highest out-of-memory score, so
+the kernel ended two of them, the first extra part (every extra rule but
+the latch-up and metal groups) both times, and run 40 was not touched.
+The extra parts that finished by then found no marker:
+
+==========  ==================================  ==========  =======
+Part        Rules                               Time        Markers
+==========  ==================================  ==========  =======
+extra1      LU.a                                1,169 s     0
+extra2      LU.d                                3,130 s     0
+extra4      LU.c, LU.c1                         3,749 s     0
+==========  ==================================  ==========  =======
+
+The other parts were still running when this record was written.
+
+6. The unit benches and mutant 98
+=================================
+
+The unit benches of the seven units had been run by hand when each unit
+was written, and make did not run them. ``make unit`` now generates each
+bench's vectors from the reference model and runs all seven (24 s)::
+
+    corr: corr_tb: PASS
+    apply: apply_tb: PASS
+    interp: interp_tb: PASS
+    tracker: tracker_tb: PASS
+    matinv: 2161 passed, 0 failed
+    ahb: ahb_tb: 1209 passed, 0 failed
+    dbuf: 10 passed, 0 failed
+
+The inversion's committed vectors were generated again and are equal to
+the generator's output. Mutant 98 holds the positive saturation term of
+the h11 accumulator's imaginary part at 1. The correlation bench's one
+long field had brought the real parts of h11 and h22 onto the positive
+rail and back, and the source mutant failed there (parts 0 and 6), while
+h11's imaginary part, the mutant's own part, never reached that rail. Two
+fields with one code on both polarizations now bring all eight parts onto
+each rail and back off it, and ``make unit-mutant`` fails the bench on the
+mutated copy with h11's imaginary part::
+
+    corr_tb: cycle 84620 part 1 got 134217727 expected 109653727
+    the correlation bench caught the held saturation term
+
+Sign-off's mutant check runs the top-level testbench alone, so it still
+lists 98 as a survivor.
+
+7. Continuous integration
+=========================
+
+``.ci/run`` from a clean clone of commit 7e8b633, whose flow is run 39's,
+with an empty HOME passed in 1,233 s, beside run 40X: the model's tests,
+the seven unit benches and the mutated correlation bench, the command's
+design, bench, coverage and mutants checks (mutants 326 s; lock N/A in a
+clone outside the project's usual place), placement, early sign-off, the
+floorplan check with its broken copy refused, the route (no overflow,
++0.200 ns before the ECO), the route check with both broken reports
+refused, and the layout netlist's equivalence with the RTL. ``signoff
+lock`` in the working copy gave LOCK PASS.
+
+8. What stays open
+==================
+
+* ``xpic:drc:rule/TM2.c``, the 'tool:' row: the block leaves TopMetal2 to
+  the chip, so the kit's global TopMetal2 density cannot pass on the
+  block alone. The block is not signed off and not released.
+* The ``VSS`` stub in the column gap needs a strap of the chip's.
+* Not run: timing and IR drop with the fill's capacitance.
+* The later mean ``clk`` arrival of run 36's layout (0.27 ns at the slow
+  corner, against run 34's) was not traced, and run 34's build is no
+  longer kept.
