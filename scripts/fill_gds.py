@@ -407,15 +407,19 @@ def main():
     for failure in failures:
         print(f"fill_gds: density outside the kit's limits, {failure}")
 
-    # Output
+    # Output, in an order and without time stamps that a rebuild repeats,
+    # since the tiles finish in any order
     layout_out = db.Layout()
     layout_out.read(args.gds)
     top_out = layout_out.cell(args.top)
     for row, (name, number, *_rest) in enumerate(LAYERS):
         shapes = top_out.shapes(layout_out.layer(number, FILL_DATATYPE))
-        for box in boxes[row]:
+        for box in sorted(boxes[row]):
             shapes.insert(db.Box(*box))
-    layout_out.write(args.out)
+
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout_out.write(args.out, options)
     print(f"fill_gds: wrote {args.out} in {time.time() - started:.0f} s")
 
 

@@ -94,7 +94,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.delete()
 
-    layout.write(args.out)
+    # No time stamps, so that a rebuild gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: wrote {args.out} with {len(list(top.called_cells()))} cells under {args.top}")
 
 
