@@ -20,8 +20,9 @@ Run 39: a clean rebuild, the release bars and the unit benches
   (section 5).
 * The seven unit benches and the correlation bench on the held
   saturation term, now in make (section 6).
+* The GDS writers, made to repeat their bytes (section 7).
 * Continuous integration from a clean clone with an empty HOME (section
-  7).
+  8).
 
 All of it ran under signoff 1.6d, with six layout threads.
 
@@ -153,7 +154,27 @@ mutated copy with h11's imaginary part::
 Sign-off's mutant check runs the top-level testbench alone, so it still
 lists 98 as a survivor.
 
-7. Continuous integration
+7. GDS bytes
+============
+
+Runs 37 and 39 wrote GDS files with the same shapes and different bytes,
+so the hand-off manifest's checksum of the GDS changed from one clean
+build to the next. The writer put the time of writing into every
+structure, and the fill's tiles, which finish in any order on four
+workers, were drawn in the order they finished. The merge and fill
+scripts (commit 83710be) now write no time stamps and draw each layer's
+fill boxes in sorted order. On run 39's final DEF, in a scratch folder:
+
+* the merge, run twice, wrote equal files;
+* the fill, run with 4 and with 3 workers, wrote equal files (sha256
+  ``db84560134700da6``) in 450 s, with the density table of run 39;
+* KLayout's layout comparison finds the new filled GDS identical to run
+  39's.
+
+Sign-off was not run again on the new file, since its shapes are those
+that runs 39 and 40 judged.
+
+8. Continuous integration
 =========================
 
 ``.ci/run`` from a clean clone of commit 7e8b633, whose flow is run 39's,
@@ -166,7 +187,7 @@ floorplan check with its broken copy refused, the route (no overflow,
 refused, and the layout netlist's equivalence with the RTL. ``signoff
 lock`` in the working copy gave LOCK PASS.
 
-8. What stays open
+9. What stays open
 ==================
 
 * ``xpic:drc:rule/TM2.c``, the 'tool:' row: the block leaves TopMetal2 to
