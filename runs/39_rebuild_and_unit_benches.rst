@@ -21,8 +21,10 @@ Run 39: a clean rebuild, the release bars and the unit benches
 * The seven unit benches and the correlation bench on the held
   saturation term, now in make (section 6).
 * The GDS writers, made to repeat their bytes (section 7).
+* Trial 39H: no rows in the gap, built to detailed routing in a scratch
+  folder (section 8).
 * Continuous integration from a clean clone with an empty HOME (section
-  8).
+  9).
 
 All of it ran under signoff 1.6d, with six layout threads.
 
@@ -174,7 +176,38 @@ fill boxes in sorted order. On run 39's final DEF, in a scratch folder:
 Sign-off was not run again on the new file, since its shapes are those
 that runs 39 and 40 judged.
 
-8. Continuous integration
+8. Trial 39H: no rows in the gap
+================================
+
+The gap between the macro columns is blocked for the placer up to the top
+of the macros, and the grid sets its rows aside, but the top macros' halo
+leaves two row pieces in the gap (``ROW_270_2`` and ``ROW_271_2``, 47 um
+long) that hold one cell and fill. The grid feeds their ground from a 16 um
+TopMetal1 stripe of their own, the ``VSS`` piece that the chip must strap
+(integration notes, section 4.1). In trial 39H, from a clean clone of
+commit 5afb8ae in a scratch folder, the gap's blockage reached over the
+top macros' halo and the grid set aside every row piece inside the gap.
+The grid then had no ``VSS`` piece in the gap, but the routed stage came
+out worse:
+
+====================================  ==================  ==================
+Figure                                Run 39              Trial 39H
+====================================  ==================  ==================
+Global route overflow, last route     none                7 edges
+Routed stage setup, before the ECO    +0.200 ns           +0.079 ns
+Hold, fast corner, routed stage       +0.056 ns           +0.048 ns
+Cell area, no fill                    2,436,197 um2       2,463,500 um2
+====================================  ==================  ==================
+
+The overflowed edges are horizontal ones in the west column's second pin
+channel (x 475 to 540 um, y 475 to 540 um), far from the gap, so the
+larger blockage changed the placement of the whole block and, with it,
+the channel's crowding. The route check failed on the overflow, and the
+change was not committed. A grid that joins the gap's piece to the block's
+own ground, or a channel whose crowding does not turn on such a change,
+is left for later work.
+
+9. Continuous integration
 =========================
 
 ``.ci/run`` from a clean clone of commit 7e8b633, whose flow is run 39's,
@@ -187,13 +220,14 @@ floorplan check with its broken copy refused, the route (no overflow,
 refused, and the layout netlist's equivalence with the RTL. ``signoff
 lock`` in the working copy gave LOCK PASS.
 
-9. What stays open
-==================
+10. What stays open
+===================
 
 * ``xpic:drc:rule/TM2.c``, the 'tool:' row: the block leaves TopMetal2 to
   the chip, so the kit's global TopMetal2 density cannot pass on the
   block alone. The block is not signed off and not released.
-* The ``VSS`` stub in the column gap needs a strap of the chip's.
+* The ``VSS`` piece in the column gap needs a strap of the chip's; trial
+  39H removed it at the cost of 7 overflowed edges (section 8).
 * Not run: timing and IR drop with the fill's capacitance.
 * The later mean ``clk`` arrival of run 36's layout (0.27 ns at the slow
   corner, against run 34's) was not traced, and run 34's build is no

@@ -75,6 +75,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 38   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        --release, FAIL, TM2.c
 39   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, OPEN, TM2.c
 40   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        --release, FAIL, TM2.c
+39H  130,181             route    +0.079     0          +0.048  7         0      2,463,500        not run
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -171,4 +172,5 @@ from run 36's final DEF, which run 37 rebuilt bit for bit.
 Runs 36 to 38 give sign-off's figures, 36Y its routed stage's. Run 39 is
 ``make signoff`` from a clean clone of commit 9a39260, which rebuilt run
 37's layout (its DEF byte for byte), and run 40 ``--release`` on run 39's
-build (``39_rebuild_and_unit_benches.rst``).
+build (``39_rebuild_and_unit_benches.rst``). Trial 39H blocked the gap's
+last two row pieces, in a scratch folder, and was not committed.
