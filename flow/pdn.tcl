@@ -150,6 +150,62 @@ foreach name {VDD VSS} {
 }
 puts "channels [llength $channels], mouths $mouths, stack shapes removed at the mouths: $removed"
 
+# ---------------------------------------------------------------------------
+# Short pieces
+# ---------------------------------------------------------------------------
+
+# The grid draws a short TopMetal1 stripe of its own for rows that no
+# stripe of a net crosses, such as the two row pieces that the top macros'
+# halo leaves in the gap. Such a piece reaches no other shape of its net,
+# so each is joined on TopMetal1 to the nearest stripe of its net with no
+# stripe of the other net between them.
+set top_layer [[ord::get_db_tech] findLayer TopMetal1]
+set stripes {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} continue
+      lappend stripes [list $name $swire [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+
+set half_height [expr {[[$block getCoreArea] dy] / 2}]
+set joined 0
+foreach piece $stripes {
+  lassign $piece name swire lx ly ux uy
+  if {$uy - $ly >= $half_height} continue
+  set best {}
+  foreach stripe $stripes {
+    lassign $stripe stripe_name - slx sly sux suy
+    if {$stripe_name ne $name || $suy - $sly < $half_height || $sly > $ly || $suy < $uy} continue
+    if {$sux <= $lx} {
+      set span [list $sux $lx]
+    } elseif {$slx >= $ux} {
+      set span [list $ux $slx]
+    } else {
+      continue
+    }
+    lassign $span from to
+    set crossed 0
+    foreach other $stripes {
+      lassign $other other_name - olx oly oux ouy
+      if {$other_name ne $name && $oux > $from && $olx < $to && $ouy > $ly && $oly < $uy} {
+        set crossed 1
+      }
+    }
+    if {!$crossed && ($best eq {} || $to - $from < [lindex $best 1] - [lindex $best 0])} {
+      set best $span
+    }
+  }
+  if {$best eq {}} {
+    error "no $name stripe can join the TopMetal1 piece at ($lx $ly) ($ux $uy)"
+  }
+  odb::dbSBox_create $swire $top_layer [lindex $best 0] $ly [lindex $best 1] $uy STRIPE
+  incr joined
+}
+puts "short TopMetal1 pieces joined: $joined"
+
 # Gap rows back, with no rails
 foreach row $gap_rows {
   lassign $row name site x y orient count spacing
