@@ -17,8 +17,8 @@ the compute clock ``clk`` (160 MHz) runs the symbol path and the twelve
 the AHB-Lite register file. Functions, ports and registers are given in the
 block specification and the interface specification.
 
-The figures measured on a layout in this document come from the current
-layout, that of run 37, built by ``make signoff`` from a clean clone of
+The figures measured on a layout in this document come from the layout
+of run 37, built by ``make signoff`` from a clean clone of
 commit 64f508a (the layout of run 36, rebuilt bit for bit, with the new
 Activ fill). Its sign-off verdict was SIGNOFF OPEN: every check passed
 but the kit's density rule for TopMetal2, the chip's layer, which is listed
@@ -30,8 +30,12 @@ are the hand-off views of the same layout (``make handoff``). Run 39, a
 later ``make signoff`` from a clean clone of commit 9a39260, rebuilt the
 same layout (its DEF byte for byte, its GDS shape for shape) with every
 sign-off figure, timing view, clock report and views check equal to run
-37's, and its ``--release`` (run 40) failed on the same rule alone. Every
-measured figure will be replaced by that of the release run. The outline,
+37's, and its ``--release`` (run 40) failed on the same rule alone. Run
+41, ``make signoff`` from a clean clone of commit 218b2e5, built the
+current layout, which adds the TopMetal1 jumper of section 4.1 and is
+otherwise run 39's. It was open on the same rule alone, and its figures
+equal those given here at the precision given. Every measured figure will
+be replaced by that of the release run. The outline,
 pins, supply stripes, keep-out, port budgets, reset lengths and scan chains
 are set by the floorplan and grid scripts, the constraints and the
 specifications, and do not change from one run to the next.
@@ -123,18 +127,19 @@ VDD    83.52 + 100 k um, k = 0 to 26   y 11.12 to 1,795.72 um, from y 301.64 um 
 VSS    33.52 + 100 k um, k = 0 to 26   y 10.71 to 1,796.13 um, from y 301.64 um for the three
                                        stripes east of x = 2,410.08 um
 VSS    965.36 um                       one piece in the gap between the macro
-                                       columns, y 1,024.16 to 1,040.13 um
+                                       columns, y 1,024.16 to 1,040.13 um, joined
+                                       inside the block to the stripe at 933.52 um
 =====  ==============================  ======================================================
 
 The chip joins the stripes from horizontal TopMetal2 stripes of its own,
 with TopVia2 arrays at every crossing of a stripe of the same net. Every one
 of the shapes of each net must be joined, because the drop of section 4.3
 was computed with all of them fed. The gap's piece of ``VSS`` is 15.97 um
-long and alone feeds the rails of the two rows above the gap's blockage,
-so the chip must cross it with a ``VSS`` stripe or strap of its own
-between y 1,024.16 and 1,040.13 um. Every other piece is at least
-1,494.08 um long. The chip's stripes stop at the keep-out's
-west edge below y = 300 um.
+long and feeds the rails of the two row pieces above the gap's blockage. A
+TopMetal1 jumper of the same height joins it to the ``VSS`` stripe at x
+933.52 um inside the block, so those rows do not rest on a strap of the
+chip's. Every other piece is at least 1,494.08 um long. The chip's
+stripes stop at the keep-out's west edge below y = 300 um.
 
 4.2 Power
 ---------

@@ -15,16 +15,18 @@ Run 39: a clean rebuild, the release bars and the unit benches
   its build.
 * Run 40: ``signoff run signoff/xpic.toml --release -j 8`` on run 39's
   build, beside the views.
-* Run 40X: sign-off's ``drc`` alone with the kit's extra rules, on run
-  37's build, from a scratch configuration outside the repository
+* Runs 40X and 40Y: sign-off's ``drc`` alone with the kit's extra rules,
+  on run 37's build, from a scratch configuration outside the repository
   (section 5).
 * The seven unit benches and the correlation bench on the held
   saturation term, now in make (section 6).
 * The GDS writers, made to repeat their bytes (section 7).
 * Trial 39H: no rows in the gap, built to detailed routing in a scratch
   folder (section 8).
+* Trial 39J and run 41: the gap's ``VSS`` piece joined inside the block,
+  and ``make signoff`` from a clean clone of commit 218b2e5 (section 9).
 * Continuous integration from a clean clone with an empty HOME (section
-  9).
+  10).
 
 All of it ran under signoff 1.6d, with six layout threads.
 
@@ -99,8 +101,8 @@ again under signoff 1.6d in runs 39 and 40. Neither the command nor the
 kit's decks have changed since run 37, and the row stays a 'tool:' row.
 The block is not signed off and not released.
 
-5. Run 40X: the kit's extra rules
-=================================
+5. Runs 40X and 40Y: the kit's extra rules
+==========================================
 
 The whole sign-off leaves the kit's extra rules out, as a release of a
 block over 10,000 cells does. To learn what they find, sign-off's ``drc``
@@ -112,18 +114,32 @@ same shapes as run 39's. It was started beside run 40 and the views.
 Memory ran out while run 40's own DRC, LVS and the views ran beside it.
 The probe's processes had been given the highest out-of-memory score, so
 the kernel ended two of them, the first extra part (every extra rule but
-the latch-up and metal groups) both times, and run 40 was not touched.
-The extra parts that finished by then found no marker:
+the latch-up and metal groups) and the metal part, and run 40 was not
+touched. The probe then failed on the ended part::
+
+    ERROR drc          2 of 3 items passed, 5922 s
+            error run: klayout exited with -9: ...; see build/signoff/xpic-extra/drc/extra0.log
+
+A second probe (run 40Y, the same command into another folder) was
+started on its own and ran beside trial 39J and run 41. Every part but
+the first extra part finished with no marker, in the times below.
 
 ==========  ==================================  ==========  =======
 Part        Rules                               Time        Markers
 ==========  ==================================  ==========  =======
-extra1      LU.a                                1,169 s     0
-extra2      LU.d                                3,130 s     0
-extra4      LU.c, LU.c1                         3,749 s     0
+extra1      LU.a                                1,077 s     0
+extra2      LU.d                                2,864 s     0
+extra3      LU.d1                               2,630 s     0
+extra4      LU.c, LU.c1                         3,319 s     0
+extra5      metal, via, slit and fill rules     1,597 s     0
+wells       main rules, wells                   818 s       0
+front       main rules, front end               1,038 s     0
+back        main rules, back end                1,208 s     0
 ==========  ==================================  ==========  =======
 
-The other parts were still running when this record was written.
+The first extra part, which holds 179 of the deck's rule outputs on one
+core, was still running after two hours, as in run 15, when this record
+was written.
 
 6. The unit benches and mutant 98
 =================================
@@ -203,12 +219,39 @@ The overflowed edges are horizontal ones in the west column's second pin
 channel (x 475 to 540 um, y 475 to 540 um), far from the gap, so the
 larger blockage changed the placement of the whole block and, with it,
 the channel's crowding. The route check failed on the overflow, and the
-change was not committed. A grid that joins the gap's piece to the block's
-own ground, or a channel whose crowding does not turn on such a change,
-is left for later work.
+change was not committed. Trial 39J joined the piece instead (section
+9).
 
-9. Continuous integration
-=========================
+9. Trial 39J and run 41: the gap's piece joined
+===============================================
+
+Trial 39J kept the rows and the placement as they were and joined the
+piece instead. After the grid is built, each TopMetal1 piece shorter than
+half the core is joined on TopMetal1 to the nearest stripe of its net that
+no stripe of the other net separates from it. The grid found one piece and
+joined it to the ``VSS`` stripe at x 933.52 um with a jumper of the
+piece's height (x 939.52 to 965.36 um, y 1,024.16 to 1,040.13 um). In a
+scratch folder, from a clean clone with that change, the placed and routed
+DEFs differed from run 39's only by the jumper's line, and the route check
+and the floorplan check passed with run 39's figures.
+
+Run 41 is ``make signoff`` from a clean clone of commit 218b2e5, which
+carries the change. It took 4,045 s, with the probe of section 5 beside
+it, and was open on TM2.c alone::
+
+    OPEN  drc          3 of 4 items passed, 2985 s
+    SIGNOFF OPEN xpic (not signed off): 28 passed; open: drc; not applicable: lock, frozen, rebuilt, levels, faults
+
+The final DEF differs from run 39's by the jumper alone, and the final
+netlist is equal. Setup (+0.214 ns), hold (+0.079 ns), shift setup
+(+15.184 ns) and the static drop (0.309% ``VDD``, 0.399% ``VSS``) are
+those of run 39. Sign-off's extraction gives 0.005 pF more wire
+capacitance at the slow corner (1,583.606 pF), with the jumper as the only
+change, and the figures that follow from it moved in their fifth digit (power 167.016 mW, fast-corner setup +2.462 ns). The own checks
+passed as in run 39. TopMetal1 fill fell by 4 shapes and reads 39.8%.
+
+10. Continuous integration
+==========================
 
 ``.ci/run`` from a clean clone of commit 7e8b633, whose flow is run 39's,
 with an empty HOME passed in 1,233 s, beside run 40X: the model's tests,
@@ -220,14 +263,12 @@ floorplan check with its broken copy refused, the route (no overflow,
 refused, and the layout netlist's equivalence with the RTL. ``signoff
 lock`` in the working copy gave LOCK PASS.
 
-10. What stays open
+11. What stays open
 ===================
 
 * ``xpic:drc:rule/TM2.c``, the 'tool:' row: the block leaves TopMetal2 to
   the chip, so the kit's global TopMetal2 density cannot pass on the
   block alone. The block is not signed off and not released.
-* The ``VSS`` piece in the column gap needs a strap of the chip's; trial
-  39H removed it at the cost of 7 overflowed edges (section 8).
 * Not run: timing and IR drop with the fill's capacitance.
 * The later mean ``clk`` arrival of run 36's layout (0.27 ns at the slow
   corner, against run 34's) was not traced, and run 34's build is no

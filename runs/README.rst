@@ -76,6 +76,8 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 39   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, OPEN, TM2.c
 40   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        --release, FAIL, TM2.c
 39H  130,181             route    +0.079     0          +0.048  7         0      2,463,500        not run
+39J  130,181             route    +0.200     0          +0.056  0         0      2,436,197        not run
+41   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, OPEN, TM2.c
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -173,4 +175,6 @@ Runs 36 to 38 give sign-off's figures, 36Y its routed stage's. Run 39 is
 ``make signoff`` from a clean clone of commit 9a39260, which rebuilt run
 37's layout (its DEF byte for byte), and run 40 ``--release`` on run 39's
 build (``39_rebuild_and_unit_benches.rst``). Trial 39H blocked the gap's
-last two row pieces, in a scratch folder, and was not committed.
+last two row pieces, in a scratch folder, and was not committed. Trial 39J
+joined the gap's ``VSS`` piece to a stripe, and run 41 is ``make signoff``
+from a clean clone of commit 218b2e5, which carries that change.
