@@ -260,8 +260,10 @@ design, bench, coverage and mutants checks (mutants 326 s; lock N/A in a
 clone outside the project's usual place), placement, early sign-off, the
 floorplan check with its broken copy refused, the route (no overflow,
 +0.200 ns before the ECO), the route check with both broken reports
-refused, and the layout netlist's equivalence with the RTL. ``signoff
-lock`` in the working copy gave LOCK PASS.
+refused, and the layout netlist's equivalence with the RTL. It passed
+again from a clean clone of commit 2f75345, whose flow is run 41's, in
+1,362 s, beside run 42 and run 40Y, with the same results (mutants
+322 s). ``signoff lock`` in the working copy gave LOCK PASS.
 
 11. What stays open
 ===================
