@@ -461,7 +461,9 @@ below.
 * Every timing, power and insertion delay figure rests on the kit's SRAM
   Liberty at each corner, among them the clock-to-output of 5.3 ns of the
   6.25 ns period at the slow corner.
-* The kit's extra DRC rules were not run. The GDS carries the block's own
+* The kit's extra DRC rules are left out of the sign-off runs. Run alone
+  on run 37's GDS (run 40Y), which lacks only the jumper of section 4.1,
+  the kit's 862 main and extra rules found no marker. The GDS carries the block's own
   fill (datatype 22) inside the outline and outside the keep-out: Activ
   fill clear of every cell and macro, and metal fill on Metal1 to
   TopMetal1, with nothing on TopMetal2. The kit's density rules are run on

@@ -121,8 +121,8 @@ touched. The probe then failed on the ended part::
             error run: klayout exited with -9: ...; see build/signoff/xpic-extra/drc/extra0.log
 
 A second probe (run 40Y, the same command into another folder) was
-started on its own and ran beside trial 39J and run 41. Every part but
-the first extra part finished with no marker, in the times below.
+started on its own and ran beside trial 39J, run 41 and run 42. Every part
+finished with no marker, in the times below.
 
 ==========  ==================================  ==========  =======
 Part        Rules                               Time        Markers
@@ -138,8 +138,15 @@ back        main rules, back end                1,208 s     0
 ==========  ==================================  ==========  =======
 
 The first extra part, which holds 179 of the deck's rule outputs on one
-core, was still running after two hours, as in run 15, when this record
-was written.
+core, finished with no marker after 8,660 s (6.5 GB), and the probe
+passed in 9,343 s::
+
+    PASS  drc          3 of 3 items passed, 9334 s
+    deck pass ran 862 KLayout rules; markers in build/signoff/xpic-extra2/drc
+
+So the kit's main and extra rules find nothing in run 37's GDS, which
+holds run 39's shapes. Run 41's jumper was not in it, and the extra rules
+were not run on run 41's GDS.
 
 6. The unit benches and mutant 98
 =================================
@@ -271,7 +278,8 @@ again from a clean clone of commit 2f75345, whose flow is run 41's, in
 * ``xpic:drc:rule/TM2.c``, the 'tool:' row: the block leaves TopMetal2 to
   the chip, so the kit's global TopMetal2 density cannot pass on the
   block alone. The block is not signed off and not released.
-* Not run: timing and IR drop with the fill's capacitance.
+* Not run: timing and IR drop with the fill's capacitance, and the kit's
+  extra DRC rules on run 41's GDS (run 40Y read run 37's).
 * The later mean ``clk`` arrival of run 36's layout (0.27 ns at the slow
   corner, against run 34's) was not traced, and run 34's build is no
   longer kept.

@@ -16,10 +16,9 @@ gds   = "build/xpic/final/xpic.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# The kit's extra DRC rules had not finished after 1 h 50 min on run 15's
-# layout, when that run was stopped (their back-end, front-end, well and
-# four of six extra parts had finished with no marker). The whole run here
-# leaves them out, as a release of a block over 10,000 cells does.
+# The kit's extra DRC rules take 2.6 h on this layout (run 40Y, on its own,
+# no marker), so the whole run leaves them out, as a release of a block
+# over 10,000 cells does.
 [decks]
 extra_rules = false
 density     = true   # the block's GDS carries its own metal fill, since chip fill stays out of it
