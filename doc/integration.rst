@@ -33,8 +33,9 @@ sign-off figure, timing view, clock report and views check equal to run
 37's, and its ``--release`` (run 40) failed on the same rule alone. Run
 41, ``make signoff`` from a clean clone of commit 218b2e5, built the
 current layout, which adds the TopMetal1 jumper of section 4.1 and is
-otherwise run 39's. It was open on the same rule alone, and its figures
-equal those given here at the precision given. Every measured figure will
+otherwise run 39's. It was open on the same rule alone, its figures
+equal those given here at the precision given, and its ``--release``
+(run 42) failed on the same rule alone. Every measured figure will
 be replaced by that of the release run. The outline,
 pins, supply stripes, keep-out, port budgets, reset lengths and scan chains
 are set by the floorplan and grid scripts, the constraints and the

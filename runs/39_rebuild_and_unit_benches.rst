@@ -24,7 +24,8 @@ Run 39: a clean rebuild, the release bars and the unit benches
 * Trial 39H: no rows in the gap, built to detailed routing in a scratch
   folder (section 8).
 * Trial 39J and run 41: the gap's ``VSS`` piece joined inside the block,
-  and ``make signoff`` from a clean clone of commit 218b2e5 (section 9).
+  and ``make signoff`` from a clean clone of commit 218b2e5, with the
+  views, and run 42, ``--release`` on run 41's build (section 9).
 * Continuous integration from a clean clone with an empty HOME (section
   10).
 
@@ -229,8 +230,8 @@ the channel's crowding. The route check failed on the overflow, and the
 change was not committed. Trial 39J joined the piece instead (section
 9).
 
-9. Trial 39J and run 41: the gap's piece joined
-===============================================
+9. Trial 39J, runs 41 and 42: the gap's piece joined
+====================================================
 
 Trial 39J kept the rows and the placement as they were and joined the
 piece instead. After the grid is built, each TopMetal1 piece shorter than
@@ -256,6 +257,17 @@ those of run 39. Sign-off's extraction gives 0.005 pF more wire
 capacitance at the slow corner (1,583.606 pF), with the jumper as the only
 change, and the figures that follow from it moved in their fifth digit (power 167.016 mW, fast-corner setup +2.462 ns). The own checks
 passed as in run 39. TopMetal1 fill fell by 4 shapes and reads 39.8%.
+``make handoff`` built every view from run 41's final database, with a
+manifest naming commit 218b2e5 and no difference from it. The LEF is
+run 39's, and the SPEF and Liberty views changed with the extraction.
+``make check-views`` and ``make clock-report`` gave reports equal to run
+39's.
+
+Run 42, ``signoff run signoff/xpic.toml --release -j 8`` on run 41's
+build, took 3,496 s and failed on TM2.c alone, as run 40 had::
+
+    FAIL  drc          3 of 4 items passed, 3472 s
+    SIGNOFF FAIL xpic (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, rebuilt, levels, faults
 
 10. Continuous integration
 ==========================

@@ -78,6 +78,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 39H  130,181             route    +0.079     0          +0.048  7         0      2,463,500        not run
 39J  130,181             route    +0.200     0          +0.056  0         0      2,436,197        not run
 41   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, OPEN, TM2.c
+42   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        --release, FAIL, TM2.c
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -177,4 +178,5 @@ Runs 36 to 38 give sign-off's figures, 36Y its routed stage's. Run 39 is
 build (``39_rebuild_and_unit_benches.rst``). Trial 39H blocked the gap's
 last two row pieces, in a scratch folder, and was not committed. Trial 39J
 joined the gap's ``VSS`` piece to a stripe, and run 41 is ``make signoff``
-from a clean clone of commit 218b2e5, which carries that change.
+from a clean clone of commit 218b2e5, which carries that change, and run 42
+``--release`` on its build.
