@@ -197,8 +197,9 @@ fill boxes in sorted order. On run 39's final DEF, in a scratch folder:
 * KLayout's layout comparison finds the new filled GDS identical to run
   39's.
 
-Sign-off was not run again on the new file, since its shapes are those
-that runs 39 and 40 judged.
+Sign-off was not run again on that file, since its shapes are those
+that runs 39 and 40 judged. Runs 41 and 42 judged a GDS written by the
+new scripts.
 
 8. Trial 39H: no rows in the gap
 ================================
