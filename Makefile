@@ -169,14 +169,15 @@ include tools/eqcheck.mk
 
 .PHONY: signoff
 
-# Every stage to GDS, the sign-off command, then the project's own checks.
+# Every stage to GDS, the sign-off command, then the project's own checks,
+# timing with the metal fill among them.
 # The own checks run after a failed verdict too, and the target then fails.
 SIGNOFF_FLAGS ?=
 
 signoff: final views gds
 	@mkdir -p build/signoff
 	{ $(SIGNOFF) run signoff/xpic.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/xpic; echo $$? > build/signoff/xpic.status; } 2>&1 | tee build/signoff/xpic.log
-	$(MAKE) check-floorplan check-route checks xcheck-netlist
+	$(MAKE) check-floorplan check-route checks xcheck-netlist fill-timing fill-timing-fault
 	@status=$$(cat build/signoff/xpic.status); verdict=$$(tail -n 1 build/signoff/xpic.log); \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "sign-off verdict is not SIGNOFF PASS (exit status $$status): $$verdict"; exit 1;; esac
 include flow/notes.mk

@@ -43,15 +43,22 @@ ACTIV_PASSES = [(width, width, round(width + 1.01, 3), round(width + 1.01, 3))
 # lies over no cell and clears their Activ, GatPoly, Cont and NWell by the
 # kit's distances with room for the grid snap. Its "to metal" is that
 # distance to the instances.
-#           name         number  to metal  between  passes
+#
+# With --keep-clear, each metal layer also keeps "clear" from the listed
+# wires on itself and "under" from their footprint on the metal layers
+# below and above, as far as its density rules can spare the fill. Metal2
+# and Metal3 read 35.9% and 37.4% with the kit's distances alone, against
+# a 35% minimum, so Metal2 keeps only the kit's distance and Metal3 a
+# little more (record 43).
+#           name         number  to metal  between  passes          clear  under
 LAYERS = [
-    ("Activ",     1,     1.12,     1.01,    ACTIV_PASSES),
-    ("Metal1",    8,     0.43,     0.43,    ACROSS_PASSES),
-    ("Metal2",    10,    0.43,     0.43,    UPRIGHT_PASSES),
-    ("Metal3",    30,    0.43,     0.43,    ACROSS_PASSES),
-    ("Metal4",    50,    0.43,     0.43,    UPRIGHT_PASSES),
-    ("Metal5",    67,    0.43,     0.43,    ACROSS_PASSES),
-    ("TopMetal1", 126,   3.20,     3.20,    TOP_PASSES),
+    ("Activ",     1,     1.12,     1.01,    ACTIV_PASSES,    0.0,   0.0),
+    ("Metal1",    8,     0.43,     0.43,    ACROSS_PASSES,   1.0,   0.3),
+    ("Metal2",    10,    0.43,     0.43,    UPRIGHT_PASSES,  0.43,  0.0),
+    ("Metal3",    30,    0.43,     0.43,    ACROSS_PASSES,   0.6,   0.0),
+    ("Metal4",    50,    0.43,     0.43,    UPRIGHT_PASSES,  1.5,   0.5),
+    ("Metal5",    67,    0.43,     0.43,    ACROSS_PASSES,   1.5,   0.5),
+    ("TopMetal1", 126,   3.20,     3.20,    TOP_PASSES,      3.2,   1.0),
 ]
 
 # The kit's JSON holds other values under MFil_a1 and MFil_b than its decks
@@ -65,6 +72,7 @@ top = None
 windows = []
 outline = None
 keepout = None
+clear = {}
 
 
 # ---------------------------------------------------------------------------
@@ -109,10 +117,12 @@ def check_table(rules):
     errors = []
     if rules["AFil_g_w"] != rules["MFil_h_w"]:
         errors.append("Activ and metal density windows differ in size")
-    for name, _, to_metal, between, passes in LAYERS:
+    for name, _, to_metal, between, passes, clear_same, clear_under in LAYERS:
         limit = layer_rules(name, rules)
         if to_metal < limit["to_metal"] or between < limit["between"]:
             errors.append(f"{name}: spacing under the kit's {limit['to_metal']} / {limit['between']} um")
+        if name != "Activ" and (clear_same < to_metal or clear_under < 0):
+            errors.append(f"{name}: distance to kept-clear wires under its distance to metal")
         for width, height, x_pitch, y_pitch in passes:
             if not limit["min_width"] <= min(width, height) <= max(width, height) <= limit["max_width"]:
                 errors.append(f"{name}: box of {width} x {height} um outside {limit['min_width']} to {limit['max_width']} um")
@@ -155,14 +165,32 @@ def find_outline(cell):
     return db.Region(cell.shapes(index)).merged()
 
 
-def start_worker(path, top_name, window_boxes, keepout_box):
-    global layout, top, windows, outline, keepout
+def read_keep_clear(path):
+    # Wires that the fill keeps a wider distance from, one box a line:
+    # LAYER X1 Y1 X2 Y2 in database units
+    metal_names = {name for name, *_rest in LAYERS if name != "Activ"}
+    boxes = {name: [] for name in metal_names}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if len(fields) != 5 or fields[0] not in metal_names:
+                sys.exit(f"fill_gds: unread line {number} of {path}: {line.strip()}")
+            boxes[fields[0]].append(db.Box(*(int(value) for value in fields[1:])))
+    return boxes
+
+
+def start_worker(path, top_name, window_boxes, keepout_box, clear_path):
+    global layout, top, windows, outline, keepout, clear
     layout = db.Layout()
     layout.read(path)
     top = layout.cell(top_name)
     windows = [db.Box(*box) for box in window_boxes]
     outline = find_outline(top)
     keepout = db.Box(*keepout_box)
+    clear = {}
+    if clear_path:
+        for name, boxes in read_keep_clear(clear_path).items():
+            clear[name] = db.Region(boxes)
 
 
 def layer_sources(number):
@@ -192,7 +220,7 @@ def instance_outlines(area):
 
 def fill_tile(task):
     row, coordinates, rules = task
-    name, number, to_metal, between, passes = LAYERS[row]
+    name, number, to_metal, between, passes, clear_same, clear_under = LAYERS[row]
     limit = layer_rules(name, rules)
     dbu = layout.dbu
     to_metal_dbu = round(to_metal / dbu)
@@ -216,6 +244,18 @@ def fill_tile(task):
     free -= db.Region(keepout).sized(to_metal_dbu)
     free -= metal.sized(to_metal_dbu)
     free -= old_fill.sized(between_dbu)
+
+    # Wires kept clear: a wider distance on their own layer, and their
+    # footprint with a margin on the metal layers below and above
+    if clear and name != "Activ":
+        same_dbu = round(clear_same / dbu)
+        under_dbu = round(clear_under / dbu)
+        reach = max(same_dbu, under_dbu) + 1000
+        clear_near = db.Region(tile.enlarged(reach, reach))
+        free -= (clear[name] & clear_near).sized(same_dbu)
+        for other in (row - 1, row + 1):
+            if 1 <= other < len(LAYERS):
+                free -= (clear[LAYERS[other][0]] & clear_near).sized(under_dbu)
 
     # Passes
     scratch = db.Layout()
@@ -319,6 +359,7 @@ def main():
     parser.add_argument("--top", default="xpic")
     parser.add_argument("--keepout", type=float, required=True, help="keep-out square at the south-east corner, um")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--keep-clear", help="wires that the fill keeps clear of, LAYER X1 Y1 X2 Y2 a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     started = time.time()
@@ -360,8 +401,12 @@ def main():
     window_material = [[0] * len(window_boxes) for _ in LAYERS]
     boxes = [[] for _ in LAYERS]
     errors = []
+    if args.keep_clear:
+        counts = {name: len(boxes) for name, boxes in read_keep_clear(args.keep_clear).items()}
+        print(f"fill_gds: keeps clear of {sum(counts.values())} wire boxes of {args.keep_clear}", flush=True)
     initial = (args.gds, args.top, [(b.left, b.bottom, b.right, b.top) for b in window_boxes],
-               (keepout_box.left, keepout_box.bottom, keepout_box.right, keepout_box.top))
+               (keepout_box.left, keepout_box.bottom, keepout_box.right, keepout_box.top),
+               args.keep_clear)
     with Pool(args.threads, initializer=start_worker, initargs=initial) as pool:
         for done, result in enumerate(pool.imap_unordered(fill_tile, tasks), 1):
             row, drawn, material, in_windows, tile_boxes, tile_errors = result
