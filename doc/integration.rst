@@ -473,7 +473,19 @@ below.
   whose global density of 25% the block cannot meet since the layer is
   the chip's. The chip's fill must keep out of the block and its keep-out,
   and the chip's own density rules judge the whole die, TopMetal2 included.
-  The fill's capacitance is not in the SPEF or the timing views.
+  The fill's capacitance is not in the SPEF or the timing views. The fill
+  keeps a wider distance, layer by layer as the density rules allow, from
+  the wires of the clock nets and of the worst path into each endpoint
+  with less than 0.6 ns of setup slack at the slow corner (Metal1 to
+  TopMetal1 at 44.9%, 35.6%, 36.2%, 40.9%, 43.9% and 33.8%, as the fill
+  script measures them). With every fill box counted as grounded metal,
+  which bounds the fill's capacitance from above, the final database's
+  nominal wire capacitance rises by 10.4% and, in the flow's timing, setup
+  at the slow corner goes from +0.200 to +0.178 ns and hold at the fast
+  corner from +0.030 to +0.053 ns, and the mean ``clk`` arrival at the slow
+  corner moves from 2.945 to 2.968 ns (the fill timing check of run 44,
+  run record 43). A fill that keeps only the kit's distances, as that of
+  run 41 did, took setup to -0.093 ns.
 * The Liberty views are for the slow and fast corners only. They are
   written without the ports' driving cells, and they leave out path
   exceptions given with ``-through`` or ``-to``, so they can be tighter

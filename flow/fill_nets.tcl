@@ -10,10 +10,9 @@
 # it: every net of the clock trees, and every net on the worst setup path
 # into each endpoint whose slack at the slow corner is below
 # FILL_CLEAR_SLACK. Their routed wire shapes are
-# written as "LAYER X1 Y1 X2 Y2" in database units. Vias are left out: a
-# via's capacitance is small against its wire's, and a wider distance round
-# each via would cost Metal2 and Metal3 more fill than their density rules
-# can spare.
+# written as "LAYER X1 Y1 X2 Y2" in database units. Vias are left out,
+# since a via's capacitance is small against its wire's; the trials of
+# record 43 were made without them.
 
 source flow/settings.tcl
 source flow/corners.tcl
