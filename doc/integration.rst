@@ -35,8 +35,13 @@ sign-off figure, timing view, clock report and views check equal to run
 current layout, which adds the TopMetal1 jumper of section 4.1 and is
 otherwise run 39's. It was open on the same rule alone, its figures
 equal those given here at the precision given, and its ``--release``
-(run 42) failed on the same rule alone. Every measured figure will
-be replaced by that of the release run. The outline,
+(run 42) failed on the same rule alone. Run 44, ``make signoff`` from a
+clean clone of commit 1d4f175, rebuilt run 41's final DEF byte for byte
+with a new metal fill (section 12), and its hand-off views are run 41's
+but the GDS. It was open on the same rule alone, its sign-off figures
+equal run 41's, and its ``--release`` (run 45) failed on the same rule
+alone. Every measured figure will be replaced by that of the release
+run. The outline,
 pins, supply stripes, keep-out, port budgets, reset lengths and scan chains
 are set by the floorplan and grid scripts, the constraints and the
 specifications, and do not change from one run to the next.
@@ -463,13 +468,14 @@ below.
   Liberty at each corner, among them the clock-to-output of 5.3 ns of the
   6.25 ns period at the slow corner.
 * The kit's extra DRC rules are left out of the sign-off runs. Run alone
-  on run 37's GDS (run 40Y), which lacks only the jumper of section 4.1,
-  the kit's 862 main and extra rules found no marker. The GDS carries the block's own
-  fill (datatype 22) inside the outline and outside the keep-out: Activ
-  fill clear of every cell and macro, and metal fill on Metal1 to
-  TopMetal1, with nothing on TopMetal2. The kit's density rules are run on
-  it and, in run 37, pass on every layer (Activ at 37.47%, 34.94% from the
-  cells alone; Metal2, the closest, at 35.94% against 35%) but TopMetal2,
+  on run 37's GDS (run 40Y), which lacks the jumper of section 4.1 and
+  has the earlier fill, the kit's 862 main and extra rules found no
+  marker. The GDS carries the block's own fill (datatype 22) inside the
+  outline and outside the keep-out: Activ fill clear of every cell and
+  macro, and metal fill on Metal1 to TopMetal1, with nothing on
+  TopMetal2. The kit's density rules are run on it and, in run 44, pass
+  on every layer (Activ at 37.47%, 34.94% from the cells alone; Metal2,
+  the closest, at 35.61% against 35%) but TopMetal2,
   whose global density of 25% the block cannot meet since the layer is
   the chip's. The chip's fill must keep out of the block and its keep-out,
   and the chip's own density rules judge the whole die, TopMetal2 included.
