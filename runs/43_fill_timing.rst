@@ -184,11 +184,19 @@ Power, typical corner                  167.02 mW       169.54 mW
 
 Sign-off's extraction sees the fill (10.1% more wire capacitance), and
 with it counted as grounded metal every slack stays positive. Sign-off
-loses 0.057 ns of setup where the flow's timing loses 0.022 ns; the two
-extract with the same rules, so the difference lies in their timing and
-was not traced further. Switching power rises by 2.5 mW, which the static
-drop of run 44 (0.309% ``VDD``, 0.399% ``VSS`` at 167.0 mW against a 2.5%
-limit) can take; the drop was not run again with it.
+loses 0.057 ns of setup where the flow's timing loses 0.022 ns. Its worst
+path with the fill is a different one: ``u_dbuf.mem_enable`` into the
+enable pins of SRAMs 4 and 5 at +0.157 ns, which the flow's fill timing
+gives +0.190 ns, second after the interpolator's +0.178 ns. That path is
+not among the kept-clear ones: without fill the flow's timing gives it
++0.622 ns, just above the 0.6 ns limit, and the fill took 0.432 ns from it
+(+0.190 ns with the fill). A limit set in slack alone thus leaves long
+nets just above it exposed; the fill timing check is what guards the
+result. The two extract with the same rules, so the 0.033 ns between them
+on this path lies in their timing of the SRAM's inputs; it was not traced
+further. Switching power rises by 2.5 mW, which the static drop of run 44
+(0.309% ``VDD``, 0.399% ``VSS`` at 167.0 mW against a 2.5% limit) can
+take; the drop was not run again with it.
 
 7. Run 45: the release bars
 ===========================
