@@ -19,8 +19,17 @@ Run 43: timing with the metal fill, and wires the fill keeps clear of
   4).
 * Run 44: ``make signoff`` from a clean clone of commit 1d4f175, which
   carries the new fill, then ``make handoff``, ``make check-views`` and
-  ``make clock-report`` on its build, and run 45, ``signoff run
-  signoff/xpic.toml --release -j 8`` on the same build (section 5).
+  ``make clock-report`` on its build (section 5).
+* Probe 44F: sign-off's timing and power on a copy of run 44's layout
+  that holds the fill as grounded metal (section 6).
+* Run 45: ``signoff run signoff/xpic.toml --release -j 8`` on run 44's
+  build (section 7).
+* Trial 43T: run 34's layout rebuilt to the clock tree stage, to trace
+  the later clock arrival that record 36 left open (section 8).
+* Run 45X: sign-off's ``drc`` alone with the kit's extra rules on run 44's
+  GDS (section 9).
+* Continuous integration from a clean clone with an empty HOME (section
+  10).
 
 All of it ran under signoff 1.6d, with six layout threads.
 
@@ -212,3 +221,55 @@ ran on the same build. The scratch configuration of probe 44F lay in the
 clone's ``signoff/`` folder then, so the first manifest named it as a
 change to the tree; it was removed and the manifest written again, and
 now names commit 1d4f175 alone. Every view but the GDS equals run 41's.
+
+8. The later clock arrival since run 36
+=======================================
+
+Record 36 found the mean ``clk`` arrival at the slow corner 0.27 ns later
+on run 37's layout than on run 34's, and left it untraced. Run 34's
+layout was built again to the clock tree stage in a scratch clone of its
+commit, 18577ed (trial 43T), and its tree was walked from the ``clk``
+port, with a scratch script that was not committed, against run 44's
+clock tree stage. The clock tree script is the same in both commits;
+the grid's stacks and the 67.2 um column gap, which came with run 36,
+changed the placement that the tree is built on.
+
+=================================  ===============  ===============
+Figure, clock tree stage           Trial 43T        Run 44
+=================================  ===============  ===============
+Mean ``clk`` arrival, slow         2.662 ns         2.927 ns
+SRAM clock arrival, slow           1.852-2.064 ns   2.090-2.321 ns
+Clock pin slew, slow               0.169 ns         0.164 ns
+Tree buffers (buf_4, 8, 16)        1,405, 1,508,    958, 1,767,
+                                   214              280
+Clock gates                        72               72
+Sinks (register, SRAM and gate     14,670           14,670
+pins)
+Mean depth of a sink, in cells     18.90            21.97
+Deepest sinks                      22               23
+Tree nets' half-perimeter          442,176 um       437,447 um
+=================================  ===============  ===============
+
+The later arrival comes from the tree's depth: on run 44's placement the
+tree builder put the sinks three cells deeper on average (13,325 of them
+at depth 22, where on run 34's placement 12,567 were at depth 18 and 19),
+with fewer buffers in all and about the same wire. The 0.265 ns at this
+stage is about 0.09 ns a level, and the final stage's 0.27 ns carries it
+on. Why the builder chose a deeper tree on that placement was not traced
+inside the builder. Skew and the port registers' distance from the mean
+stay within their limits, and the insertion delay that the chip balances
+against is the one the notes give.
+
+10. Continuous integration
+==========================
+
+``.ci/run`` from a clean clone of commit 67b0b58, which carries the new
+fill and its check, with an empty HOME passed in 1,151 s, beside run 45X:
+the model's tests, the seven unit benches and the mutated correlation
+bench, the command's design, bench, coverage and mutants checks (mutants
+303 s; lock N/A in a clone outside the project's usual place), placement,
+early sign-off, the floorplan check with its broken copy refused, the
+route (no overflow, +0.200 ns before the ECO), the route check with both
+broken reports refused, and the layout netlist's equivalence with the
+RTL. Continuous integration stops at the route, so the fill and its check
+are not in it; they run in ``make signoff``.
