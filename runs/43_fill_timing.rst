@@ -46,7 +46,7 @@ corner with the final stage's scaling. Grounded fill gives at least the
 capacitance that floating fill adds, so the figures bound the fill's
 effect from above. The extraction took 6 s, the whole run 48 s.
 
-On run 41's database and GDS:
+On run 41's database and GDS, in the flow's timing:
 
 ===============================  ==============  ================
 Figure                           No fill         Fill as ground
@@ -61,14 +61,15 @@ Clock pin slew, slow             0.180 ns        0.212 ns
 
 The nominal capacitance of the 169,368 nets rose by 12.8%, by a median
 8.8% over all nets, 10.5% over the 10,239 nets of more than 30 fF, and
-20.7% over the 3,075 nets whose names mark them as the clock trees' nets. The worst path runs from
-``u_interp.g_part[1].ramp[0]`` to ``u_interp.lane_coef[350]``; its last
-net, 432 um on Metal5 from a ``sg13g2_a21oi_1`` near x 1,777 um to the
-register near x 2,210 um, read 48.6 fF without fill and 64.3 fF with it,
-and the path lost 0.351 ns (+0.258 to -0.093 ns): 0.167 ns in that last
-stage, 0.035 ns of setup time from its slower slew, and the rest along the
-path and in the clock arrivals. The fill of run 41 keeps only the kit's
-0.43 um from every wire, and raised Metal5 from 12.2% to 48.8%.
+20.7% over the 3,075 nets whose names mark them as the clock trees' nets.
+The worst path runs from ``u_interp.g_part[1].ramp[0]`` to
+``u_interp.lane_coef[350]``; its last net, 432 um on Metal5 from a
+``sg13g2_a21oi_1`` near x 1,777 um to the register near x 2,210 um, read
+48.6 fF without fill and 64.3 fF with it, and the path lost 0.351 ns
+(+0.258 to -0.093 ns): 0.167 ns in that last stage, 0.035 ns of setup time
+from its slower slew, and the rest along the path and in the clock
+arrivals. The fill of run 41 keeps only the kit's 0.43 um from every wire,
+and raised Metal5 from 12.2% to 48.8%.
 
 3. Trials 43B to 43F: wires kept clear
 ======================================
@@ -115,7 +116,7 @@ at 0.180 ns.
 Trial 43F's fill is the flow's: a limit of 0.6 ns and the distances of the
 table, which ``scripts/fill_gds.py`` holds layer by layer. Metal1 to
 TopMetal1 read 44.9%, 35.6%, 36.2%, 40.9%, 43.9% and 33.8%, each density
-window between 27.7% and 57.7%, and Activ is unchanged at 37.5%.
+window between 27.7% and 66.2%, and Activ is unchanged at 37.5%.
 
 4. The fill timing check
 ========================
@@ -123,7 +124,7 @@ window between 27.7% and 57.7%, and Activ is unchanged at 37.5%.
 ``make fill-timing`` lists the fill boxes of the final GDS, times the
 final database with them as in trial 43A, and passes only when no setup
 or hold slack is negative at either corner and the fill adds capacitance
-(unless it does, the extraction did not see the boxes). It writes
+(if it adds none, the extraction did not see the boxes). It writes
 ``build/xpic/fill/xpic.rpt`` with the final stage's table and the two
 capacitances. ``make fill-timing-fault`` fills run 41's way, keeping only
 the kit's distances, and requires the check to refuse that fill on setup.
@@ -141,9 +142,10 @@ On run 41's database it did::
 
 ``make signoff`` from a clean clone of commit 1d4f175 took 4,809 s, with
 probe 44F (section 6) beside it from its 43rd minute. The final DEF is
-run 41's byte for byte, and so are the keep-clear list (118,500 wire
-boxes of 1,620 endpoints' 6,909 nets and 3,179 clock nets) and the GDS,
-whose shapes equal trial 43F's (KLayout's layout comparison). All 91
+run 41's byte for byte, the keep-clear list (118,500 wire boxes of 1,620
+endpoints' 6,909 nets and 3,179 clock nets) is that of trials 43D to 43F
+byte for byte, and the GDS's shapes equal trial 43F's (KLayout's layout
+comparison). All 91
 figures of the sign-off report equal run 41's, but the simulator's time.
 The kit's density deck read Activ at 37.47% and Metal2 at 35.61%, and the
 verdict was open on TM2.c alone::
