@@ -14,7 +14,8 @@ Run 43: timing with the metal fill, and wires the fill keeps clear of
   (section 2).
 * Trials 43B to 43F: fills that keep a wider distance from the clock nets
   and from the nets of the slowest paths, each made from run 41's unfilled
-  GDS and timed as in 43A (section 3).
+  GDS and timed as in 43A, and trials 43G and 43H with higher limits, on
+  run 44's (section 3).
 * The fill timing check and its fault, now in ``make signoff`` (section
   4).
 * Run 44: ``make signoff`` from a clean clone of commit 1d4f175, which
@@ -117,6 +118,23 @@ Trial 43F's fill is the flow's: a limit of 0.6 ns and the distances of the
 table, which ``scripts/fill_gds.py`` holds layer by layer. Metal1 to
 TopMetal1 read 44.9%, 35.6%, 36.2%, 40.9%, 43.9% and 33.8%, each density
 window between 27.7% and 66.2%, and Activ is unchanged at 37.5%.
+
+Trials 43G and 43H were made after run 44 (section 6), from run 44's
+unfilled GDS with 43F's distances, to see what a higher limit costs and
+gives; they were not taken into the flow.
+
+=====  =====  =========  =========  ======  ======  =========  =========  ============
+Trial  Limit  Endpoints  Path nets  Metal2  Metal3  Setup clk  Hold fast  Wire pF
+=====  =====  =========  =========  ======  ======  =========  =========  ============
+43F    0.6    1,620      6,909      35.6%   36.2%   +0.178     +0.053     1,592.170
+43G    0.8    3,126      10,089     35.5%   36.0%   +0.180     +0.053     1,587.437
+43H    1.0    4,289      12,881     35.4%   35.8%   +0.184     +0.055     1,583.101
+=====  =====  =========  =========  ======  ======  =========  =========  ============
+
+At 0.8 ns the SRAM enable net of section 6 is kept clear, and its path no
+longer appears among the flow's three worst with the fill (those end at
++0.180, +0.201 and +0.202 ns), for 0.1% of Metal2's density. Sign-off's
+timing was not run on either trial.
 
 4. The fill timing check
 ========================
