@@ -27,8 +27,8 @@ Run 43: timing with the metal fill, and wires the fill keeps clear of
   build (section 7).
 * Trial 43T: run 34's layout rebuilt to the clock tree stage, to trace
   the later clock arrival that record 36 left open (section 8).
-* Run 45X: sign-off's ``drc`` alone with the kit's extra rules on run 44's
-  GDS (section 9).
+* Runs 45X and 45Y: sign-off's ``drc`` alone with the kit's extra rules
+  on run 44's GDS (section 9).
 * Continuous integration from a clean clone with an empty HOME (section
   10).
 
@@ -279,6 +279,38 @@ on. Why the builder chose a deeper tree on that placement was not traced
 inside the builder. Skew and the port registers' distance from the mean
 stay within their limits, and the insertion delay that the chip balances
 against is the one the notes give.
+
+9. Runs 45X and 45Y: the kit's extra rules on run 44's GDS
+==========================================================
+
+Sign-off's ``drc`` was run alone with ``extra_rules = true`` and
+``density = false``, from a scratch copy of the configuration outside the
+repository, on run 44's build (``--only drc -j 4``), beside run 45. Memory
+ran short while run 45's DRC and LVS ran beside it; the probe's processes
+had been given the highest out-of-memory score, and the kernel ended the
+first extra part, which holds most of the deck's rules on one core. The
+probe then failed on that part after 4,810 s::
+
+    ERROR drc          2 of 3 items passed, 4810 s
+            error run: klayout exited with -9: ...; see build/signoff/xpic-extra/drc/extra0.log
+
+Every other part finished with no marker:
+
+==========  ==================================  ==========  =======
+Part        Rules                               Time        Markers
+==========  ==================================  ==========  =======
+extra1      LU.a                                1,004 s     0
+extra2      LU.d                                2,443 s     0
+extra3      LU.d1                               2,352 s     0
+extra4      LU.c, LU.c1                         2,905 s     0
+extra5      metal, via, slit and fill rules     1,483 s     0
+wells       main rules, wells                   821 s       0
+front       main rules, front end               996 s       0
+back        main rules, back end                1,146 s     0
+==========  ==================================  ==========  =======
+
+Run 45Y is the same command on its own (``-j 8``), started at 23:52 for
+the first extra part, which took 8,660 s in run 40Y.
 
 10. Continuous integration
 ==========================
