@@ -470,7 +470,9 @@ below.
 * The kit's extra DRC rules are left out of the sign-off runs. Run alone
   on run 37's GDS (run 40Y), which lacks the jumper of section 4.1 and
   has the earlier fill, the kit's 862 main and extra rules found no
-  marker. The GDS carries the block's own fill (datatype 22) inside the
+  marker; on run 44's GDS every part of them but the first extra one,
+  which was stopped unfinished, found none (runs 45X and 45Y). The GDS
+  carries the block's own fill (datatype 22) inside the
   outline and outside the keep-out: Activ fill clear of every cell and
   macro, and metal fill on Metal1 to TopMetal1, with nothing on
   TopMetal2. The kit's density rules are run on it and, in run 44, pass

@@ -310,7 +310,15 @@ back        main rules, back end                1,146 s     0
 ==========  ==================================  ==========  =======
 
 Run 45Y is the same command on its own (``-j 8``), started at 23:52 for
-the first extra part, which took 8,660 s in run 40Y.
+the first extra part, which took 8,660 s in run 40Y. Its eight shorter
+parts again found no marker (extra1 935 s, extra2 2,310 s, extra3
+2,281 s, extra4 2,880 s, extra5 1,679 s, wells 789 s, front 966 s, back
+1,139 s). The command started the first extra part after the others, and
+it had run for about 7,260 s when the run was stopped, unfinished, at
+the session's time for landing its work. That part therefore has no
+result on run 44's GDS: the kit's extra rules found no marker on run 37's
+GDS (run 40Y), and on run 44's every part but the first extra one found
+none.
 
 10. Continuous integration
 ==========================
@@ -325,3 +333,19 @@ route (no overflow, +0.200 ns before the ECO), the route check with both
 broken reports refused, and the layout netlist's equivalence with the
 RTL. Continuous integration stops at the route, so the fill and its check
 are not in it; they run in ``make signoff``.
+
+11. What stays open
+===================
+
+* ``xpic:drc:rule/TM2.c``, the 'tool:' row: the block leaves TopMetal2 to
+  the chip, so the kit's global TopMetal2 density cannot pass on the
+  block alone. The block is not signed off and not released.
+* The first extra DRC part on run 44's GDS (run 45Y, stopped unfinished).
+* The static drop with the fill's capacitance (2.5 mW more switching
+  power in probe 44F) was not run.
+* The keep-clear limit is set in slack alone; the SRAM enable net just
+  above it lost 0.432 ns to the fill. A limit of 0.8 ns (trial 43G) keeps
+  it clear and is not yet in the flow.
+* Why the clock tree builder makes a tree three cells deeper on the
+  current placement than on run 34's (section 8) was not traced inside
+  the builder.
