@@ -29,6 +29,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A stage writes its log to a file. When the stage fails, the log's last
+# lines and the free space of the build folder are printed too, so that a
+# failure on a machine with no access to the build can still be read.
+logged = > $(1) 2>&1 || { status=$$?; echo "stage failed (exit $$status); last lines of $(1):"; \
+  tail -n 40 $(1); df -Ph $(dir $(1)) | tail -n 1 | awk '{print "free space in the build folder: " $$4}'; exit $$status; }
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
@@ -37,11 +43,11 @@ $(BUILD)/synth/inputs.sha256: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/un
 	$(stamp)
 
 $(BUILD)/synth/xpic_synth.v: $(BUILD)/synth/inputs.sha256
-	$(SYNTH) flat $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1
+	$(SYNTH) flat $(@D) $(RTL_FILES) $(call logged,$(@D)/synth.log)
 
 $(BUILD)/synth/units.rpt: $(BUILD)/synth/inputs.sha256
 	@mkdir -p $(@D)/units
-	$(SYNTH) units $(@D)/units $(RTL_FILES) > $(@D)/units/synth.log 2>&1
+	$(SYNTH) units $(@D)/units $(RTL_FILES) $(call logged,$(@D)/units/synth.log)
 	$(UNIT_COUNT) $(@D)/units/xpic_units.v > $@
 
 synth: $(BUILD)/synth/xpic_synth.v $(BUILD)/synth/units.rpt
@@ -54,19 +60,19 @@ $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/xpic_synth.v flow/floorplan.tcl
 	$(stamp)
 
 $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN).def &: $(BUILD)/floorplan/inputs.sha256
-	$(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
+	$(LAYOUT) flow/floorplan.tcl $(call logged,$(@D)/floorplan.log)
 
 $(BUILD)/scan/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb flow/scan_swap.tcl $(SETTINGS) FORCE
 	$(stamp)
 
 $(BUILD)/scan/$(DESIGN).odb $(BUILD)/scan/$(DESIGN).def &: $(BUILD)/scan/inputs.sha256
-	$(LAYOUT) flow/scan_swap.tcl > $(@D)/scan_swap.log 2>&1
+	$(LAYOUT) flow/scan_swap.tcl $(call logged,$(@D)/scan_swap.log)
 
 $(BUILD)/pdn/inputs.sha256: $(BUILD)/scan/$(DESIGN).odb flow/pdn.tcl $(SETTINGS) FORCE
 	$(stamp)
 
 $(BUILD)/pdn/$(DESIGN).odb $(BUILD)/pdn/$(DESIGN).def &: $(BUILD)/pdn/inputs.sha256
-	$(LAYOUT) flow/pdn.tcl > $(@D)/pdn.log 2>&1
+	$(LAYOUT) flow/pdn.tcl $(call logged,$(@D)/pdn.log)
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 scan: $(BUILD)/scan/$(DESIGN).odb
@@ -80,7 +86,7 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/sca
 	$(stamp)
 
 $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def &: $(BUILD)/place/inputs.sha256
-	$(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1
+	$(LAYOUT) flow/place.tcl $(call logged,$(@D)/place.log)
 
 place: $(BUILD)/place/$(DESIGN).odb
 

@@ -15,7 +15,7 @@ $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(BACKEND_
 	$(stamp)
 
 $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).def &: $(BUILD)/cts/inputs.sha256
-	$(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1
+	$(LAYOUT) flow/cts.tcl $(call logged,$(@D)/cts.log)
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 
@@ -27,7 +27,7 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl $(BACKEN
 	$(stamp)
 
 $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).def &: $(BUILD)/route/inputs.sha256
-	$(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1
+	$(LAYOUT) flow/route.tcl $(call logged,$(@D)/route.log)
 
 route: $(BUILD)/route/$(DESIGN).odb
 
@@ -39,7 +39,7 @@ $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(BACKEND_
 	$(stamp)
 
 $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def &: $(BUILD)/eco/inputs.sha256
-	$(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1
+	$(LAYOUT) flow/eco.tcl $(call logged,$(@D)/eco.log)
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 
@@ -53,11 +53,11 @@ $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb flow/final.tcl $(BACKEN
 FINAL_FILES := $(addprefix $(BUILD)/final/$(DESIGN),.odb .def .v _power.v .lef .spef _slow.spef _fast.spef)
 
 $(FINAL_FILES) &: $(BUILD)/final/inputs.sha256
-	$(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1
+	$(LAYOUT) flow/final.tcl $(call logged,$(@D)/final.log)
 
 # One session for each corner's timing view
 $(BUILD)/final/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef
-	VIEW_CORNER=$* $(LAYOUT) flow/final.tcl > $(@D)/view_$*.log 2>&1
+	VIEW_CORNER=$* $(LAYOUT) flow/final.tcl $(call logged,$(@D)/view_$*.log)
 
 final: $(FINAL_FILES)
 
