@@ -40,8 +40,10 @@ clean clone of commit 1d4f175, rebuilt run 41's final DEF byte for byte
 with a new metal fill (section 12), and its hand-off views are run 41's
 but the GDS. It was open on the same rule alone, its sign-off figures
 equal run 41's, and its ``--release`` (run 45) failed on the same rule
-alone. Every measured figure will be replaced by that of the release
-run. The outline,
+alone. Run 46, ``make signoff`` from a clean clone of commit 02e082b,
+rebuilt run 44's layout and GDS byte for byte, with the same verdict,
+figures and hand-off views. Every measured figure will be replaced by that
+of the release run. The outline,
 pins, supply stripes, keep-out, port budgets, reset lengths and scan chains
 are set by the floorplan and grid scripts, the constraints and the
 specifications, and do not change from one run to the next.
@@ -468,10 +470,8 @@ below.
   Liberty at each corner, among them the clock-to-output of 5.3 ns of the
   6.25 ns period at the slow corner.
 * The kit's extra DRC rules are left out of the sign-off runs. Run alone
-  on run 37's GDS (run 40Y), which lacks the jumper of section 4.1 and
-  has the earlier fill, the kit's 862 main and extra rules found no
-  marker; on run 44's GDS every part of them but the first extra one,
-  which was stopped unfinished, found none (runs 45X and 45Y). The GDS
+  on run 44's GDS, the current layout and fill (run 46X), the kit's 862
+  main and extra rules found no marker. The GDS
   carries the block's own fill (datatype 22) inside the
   outline and outside the keep-out: Activ fill clear of every cell and
   macro, and metal fill on Metal1 to TopMetal1, with nothing on
@@ -494,6 +494,11 @@ below.
   corner moves from 2.945 to 2.968 ns (the fill timing check of run 44,
   run record 43). A fill that keeps only the kit's distances, as that of
   run 41 did, took setup to -0.093 ns.
+* The static drop of section 4.3 is computed without the fill. With the
+  fill as grounded metal, the block's power rises to 169.5 mW and the
+  ``VDD`` drop to 0.319% (probe 46I, run record 46); the drop on ``VSS``
+  with the fill's power was not measured, and scaled as ``VDD``'s it is
+  about 0.41%. The fill joins nothing of the grid.
 * The Liberty views are for the slow and fast corners only. They are
   written without the ports' driving cells, and they leave out path
   exceptions given with ``-through`` or ``-to``, so they can be tighter

@@ -84,6 +84,9 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 44   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, OPEN, TM2.c
 44F  130,181             fill     +0.157     0          +0.082  0         0      2,436,197        timing only, PARTIAL
 45   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        --release, FAIL, TM2.c
+46X  130,181             drc      +0.214     0          +0.079  0         0      2,436,197        drc only, PASS
+46J  130,181             ir       +0.214     0          +0.079  0         0      2,436,197        --only, 3 passed
+46   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, OPEN, TM2.c
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -197,3 +200,12 @@ final DEF byte for byte, run 44F sign-off's ``parasitics``, ``slack``,
 that holds the fill as grounded metal, from a scratch configuration that
 was not committed, and run 45 ``--release`` on run 44's build
 (``43_fill_timing.rst``).
+
+Run 46X is sign-off's ``drc`` with the kit's extra rules on run 44's GDS,
+whose timing columns are run 44's; probes 46I and 46J are sign-off's
+``parasitics``, ``power`` and ``ir`` on copies of run 44's final DEF with
+the fill as ``VSS`` shapes (46I, no verdict on ``VSS``, so not in the table)
+and on a net of its own (46J), from scratch configurations that were not
+committed; and run 46 is ``make signoff`` from a clean clone of commit
+02e082b, which rebuilt run 44's layout and GDS byte for byte
+(``46_ci_space_and_extra_rules.rst``).
