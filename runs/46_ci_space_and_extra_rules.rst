@@ -57,6 +57,10 @@ explicit:
       free space for the build: 378 MB
       under 3 GB free for the build folder; the layout stages need about 2.3 GB
 
+``.ci/run`` from a clean clone of commit c32e67d, which carries these
+changes, with an empty HOME then passed in 1,086 s, having printed
+"free space for the build: 83954 MB" before the test command.
+
 The old clean-clone builds are removed at the end of each session, so
 that the project's run of continuous integration finds the space.
 
