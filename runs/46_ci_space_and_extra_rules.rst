@@ -33,13 +33,14 @@ refused), and nothing of the route's own log, which the stage wrote to a
 file alone. Commit 5d7c8f5 changed no flow file since commit 67b0b58, on
 which the same run had passed in 1,151 s (record 43, section 10).
 
-When this run began, the machine's file system had 3.3 GB free (98% used),
-most of it taken by earlier clean-clone builds of this project, and the
+``.ci/run`` was run again from a clean clone of commit 5d7c8f5 with an
+empty HOME. When it began, the machine's file system had 3.3 GB free (98%
+used), most of it taken by earlier clean-clone builds of this project; the
 route stage is the first that writes files of hundreds of MB (its
 database of 293 MB, the DEF of 179 MB and three SPEF files of 245 MB
-each). With those builds removed (93 GB free), ``.ci/run`` from a clean
-clone of commit 5d7c8f5 with an empty HOME passed in 1,102 s, and its
-routed DEF equals run 44's byte for byte. Its build folder took 2.3 GB at
+each). Those builds were removed while the run was in its first checks,
+before its route stage (81 GB free then), and it passed in 1,102 s, with
+a routed DEF equal to run 44's byte for byte. Its build folder took 2.3 GB at
 the end (route stage 1.3 GB). That the project's run ran short of space
 is the likeliest cause and is not proven, since its route log was not
 kept.
@@ -95,7 +96,7 @@ run 44's final DEF were made, in scratch folders outside the repository:
   and no load.
 
 =====  ================  =====================  =====================  ==========================
-Probe  Power             VDD drop               VSS drop               Note
+Run    Power             VDD drop               VSS drop               Note
 =====  ================  =====================  =====================  ==========================
 44     167.02 mW         0.30867% (3.70 mV)     0.39867% (4.78 mV)     run 44, no fill in the DEF
 46I    169.54 mW         0.31917% (3.83 mV)     no verdict             grid solver stopped on VSS
@@ -106,8 +107,8 @@ In 46I the grid solver gave no verdict on ``VSS`` (``map::at`` in its log),
 since the probe makes each fill tile an island of that net, which the fill
 keeps apart from the grid; on ``VDD`` the fill's extra capacitance (power
 +1.5%) raised the drop to 0.319%, at the same register as in run 44. In
-46J the extraction left the floating net out of the cell loads, so power
-and both drops are run 44's to the last digit: the fill joins nothing of
+46J the fill's capacitance did not reach the cell loads, so power and
+both drops are run 44's to the last digit: the fill joins nothing of
 the grid and adds no path to it. The ``VSS`` drop at the fill's power was
 therefore not measured; scaled as the ``VDD`` drop rose (3.4%), it would be
 about 0.41%, against the limit of 2.5%.
@@ -116,11 +117,11 @@ about 0.41%, against the limit of 2.5%.
 =============================================================
 
 Commit 02e082b changes no input of any stage, only how a failing stage
-reports. ``make signoff`` from a clean clone of it with an empty build
-folder built the stages to the GDS in 1,028 s, after which the sign-off
-run waited for run 46X's shorter parts to end, and then took 3,348 s with
-the own checks (sign-off alone 2,630 s), its first 33 minutes beside the
-first extra part of run 46X.
+reports. A clean clone of it with an empty build folder was first built
+to the GDS (``make final views gds``, 1,028 s); ``make signoff`` was
+started once run 46X's shorter parts had ended, found every stage built,
+and took 3,348 s with the own checks (sign-off alone 2,630 s), its first
+33 minutes beside the first extra part of run 46X.
 
 * The routed DEF, the final DEF, the unfilled GDS and the filled GDS equal
   run 44's byte for byte.
