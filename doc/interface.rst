@@ -57,6 +57,7 @@ is high during reset.
 The slave answers every transfer with OKAY and no wait state, except the
 cases below, which get the two-cycle ERROR response (``ahb_hreadyout`` low
 and ``ahb_hresp`` high, then both high). A transfer with ERROR has no effect.
+``ahb_hreadyout`` is low only in the first cycle of an ERROR response.
 
 * Any transfer with ``ahb_hsize`` other than 2.
 * A write to a shadow register (0x008 to 0x028) while ``COMMIT_BUSY`` is set.
@@ -65,14 +66,17 @@ and ``ahb_hresp`` high, then both high). A transfer with ERROR has no effect.
 * A write to ``SNAPSHOT`` while ``SNAP_BUSY`` is set or the compute domain
   is in reset.
 
-Reads of unmapped addresses return zero and writes to them or to read-only
-registers are ignored, with OKAY.
+Reads of unmapped addresses and of ``COMMIT`` and ``SNAPSHOT`` return zero,
+and writes to unmapped addresses or to read-only registers are ignored, with
+OKAY.
 
 3. Registers
 ============
 
 Offsets are bytes from the block's base. Shadow registers reset to the
-values given and reach the compute domain only through a commit.
+values given and reach the compute domain only through a commit. The
+snapshot registers are fabric registers. ``hresetn`` clears them, and
+``rst_n`` leaves them until the next snapshot.
 
 ==========  ===============  ====  ============  ============================================================
 Offset      Name             Type  Reset         Fields
@@ -88,11 +92,13 @@ Offset      Name             Type  Reset         Fields
 0x020       ``STEP``         RW    0x00002000    [23:0] STEP_RECIP
 0x024       ``FLOOR``        RW    0x00000000    [15:0] FLOOR_MANT, [23:16] FLOOR_EXP (signed)
 0x028       ``RESERVED``     RW    0x00000000    not used
-0x030       ``COMMIT``       WO    0             [0] CONFIG: copy the shadow configuration; [11:8] CLEAR mask
+0x030       ``COMMIT``       WO    0             [0] CONFIG: copy the shadow configuration; [11:8] CLEAR
+                                                 mask; [12] clear ``LOST``
 0x034       ``STATUS``       RO    see below     status bits
 0x038       ``IRQ_EN``       RW    0x00000000    [3:0] enables for the sticky status bits
 0x03C       ``SNAPSHOT``     WO    0             [0] request a snapshot
-0x040       ``EST_H11``      RO    0             [19:0] H11.re, snapshot
+0x040       ``EST_H11``      RO    0             [19:0] H11.re, snapshot of H of the newest completed field,
+                                                 0 until a field completes after ``rst_n``
 0x044       ``EST_H11I``     RO    0             [19:0] H11.im
 0x048       ``EST_H12``      RO    0             [19:0] H12.re
 0x04C       ``EST_H12I``     RO    0             [19:0] H12.im
@@ -100,20 +106,24 @@ Offset      Name             Type  Reset         Fields
 0x054       ``EST_H21I``     RO    0             [19:0] H21.im
 0x058       ``EST_H22``      RO    0             [19:0] H22.re
 0x05C       ``EST_H22I``     RO    0             [19:0] H22.im
-0x060       ``INV_W11``      RO    0             [13:0] W11.re, [29:16] W11.im, snapshot
+0x060       ``INV_W11``      RO    0             [13:0] W11.re, [29:16] W11.im, snapshot of the effective
+                                                 inverse, after the floor hold
 0x064       ``INV_W12``      RO    0             [13:0] W12.re, [29:16] W12.im
 0x068       ``INV_W21``      RO    0             [13:0] W21.re, [29:16] W21.im
 0x06C       ``INV_W22``      RO    0             [13:0] W22.re, [29:16] W22.im
-0x070       ``FIELDS``       RO    0             completed fields since ``rst_n``, snapshot
+0x070       ``FIELDS``       RO    0             fields completed since ``rst_n``, those below the floor
+                                                 included, snapshot
 0x074       ``SNAP_STATUS``  RO    0             compute status bits [7:0] at the snapshot
 ==========  ===============  ====  ============  ============================================================
 
 Values in the H and W registers are sign-extended to 32 bits in their
 fields' upper bits where a field ends the register (H registers [31:20]).
-
 ``INV_W`` bits 15:14 read zero and bits 31:30 repeat the sign of the
-imaginary part. Every accepted write to ``COMMIT`` runs the commit
-handshake, also with ``CONFIG`` and the clear mask at zero.
+imaginary part. Other bits outside the named fields, and all of
+``RESERVED``, read zero, and writes to them are ignored.
+
+Every accepted write to ``COMMIT`` runs the commit handshake, also with
+``CONFIG`` and the clear mask at zero.
 
 ``STATUS`` bits:
 
@@ -141,17 +151,24 @@ compute domain by two to three ``hclk`` cycles. ``irq`` is the OR of
 ===================
 
 The times below count from the ``hclk`` edge that ends the data phase of the
-``COMMIT`` write, at 160 MHz and 80 MHz.
+``COMMIT`` or ``SNAPSHOT`` write, at 160 MHz and 80 MHz. The rows of the
+compute status bits count instead from the event, which for a beat is the
+``clk`` edge that samples it at the input, to the bit's register, ahead of the
+synchronizers of section 3.
 
-==================================================  ====================================
-Event                                               Time
-==================================================  ====================================
-The copy is made in the compute domain              within 4 ``hclk`` cycles
-A configuration takes effect at an ``in_sosf``      not before 5 ``clk`` cycles; at every
-                                                    ``in_sosf`` from 20 ``clk`` cycles on
-``irq`` falls after a clear of every enabled bit    within 9 ``hclk`` cycles
-``COMMIT_BUSY`` clears                              within 12 ``hclk`` cycles
-==================================================  ====================================
+====================================================================  =====================================
+Event                                                                 Time
+====================================================================  =====================================
+The copy is made in the compute domain                                within 4 ``hclk`` cycles
+A configuration takes effect at an ``in_sosf``                        not before 5 ``clk`` cycles; at every
+                                                                      ``in_sosf`` from 20 ``clk`` cycles on
+``irq`` falls after a clear of every enabled bit                      within 9 ``hclk`` cycles
+``COMMIT_BUSY`` clears                                                within 12 ``hclk`` cycles
+``SNAP_BUSY`` clears                                                  within 12 ``hclk`` cycles
+``GAP``, ``DISCARD``, ``ACTIVE`` and ``PENDING`` follow their events  within 1 ``clk`` cycle
+``FLOOR`` follows the last beat of its field                          within 21 ``clk`` cycles, or 37 for a
+                                                                      field that waits for the inversion
+====================================================================  =====================================
 
 5. Requests that meet
 =====================
@@ -166,8 +183,11 @@ Commit while a configuration is waiting            the new one replaces it and i
 Status clear and a new event of that bit together  the event wins, the bit stays set
 Status clear with ``CONFIG`` = 0                   only the status bits are cleared, the waiting and
                                                    active configurations are unchanged
-Snapshot in flight and a read of its registers     the read returns the previous snapshot; all snapshot
-                                                   registers change in one ``hclk`` cycle
+Snapshot in flight and a read of its registers     the read returns the previous snapshot until all
+                                                   snapshot registers change, together in one ``hclk``
+                                                   cycle, up to 4 ``hclk`` cycles before ``SNAP_BUSY``
+                                                   clears; once ``SNAP_BUSY`` reads 0 they hold the new
+                                                   snapshot
 ``hresetn`` during a commit                        the handshake is dropped; a configuration already
                                                    copied is discarded before it can take effect
 ``rst_n`` during a commit or snapshot              the handshake is dropped and ``LOST`` set

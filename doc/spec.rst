@@ -222,7 +222,7 @@ The accepted stream is divided into segments, each a run of whole beats.
   to the first field start, an interval cut by a restart or a configuration
   change, and the beats between a restart and the new grid's first field.
   It uses the effective inverse of the newest field completed, in stream
-  order, before the segment ends (the identity if no field has completed
+  order, by the segment's last beat (the identity if no field has completed
   since ``rst_n``), with no ramp.
 
 Every accepted beat leaves exactly once and in order. After ``OVERRUN``
@@ -264,8 +264,8 @@ a backlog of ``(P + L) / LANES`` beats could not otherwise shrink. Each beat
 that is dropped while the active configuration is enabled, during the drain
 or while waiting for the ``in_sosf`` after it, sets ``GAP``.
 
-The drain ends at the first ``in_sosf`` that comes while the buffer is
-empty, that beat included. A switch that falls inside a drain is judged
+The drain ends when the buffer is empty; the first ``in_sosf`` after that
+starts the grid and is accepted. A switch that falls inside a drain is judged
 against the draining configuration by the same table. Software that needs
 the latency limit across two commits waits for ``PENDING`` to clear between
 them, because a second commit inside a drain can leave a backlog longer than
@@ -348,11 +348,12 @@ mode both run at 25 MHz. Register groups with an enable are clock gated by
 
 ``rst_n`` resets the compute domain. It is asserted asynchronously and
 released through ``xpic_reset_sync``. The active configuration becomes
-disabled, the buffer, queues and pipelines are emptied, and the effective
-inverse returns to the identity. The fabric domain keeps its shadow
-configuration, and a commit while the compute domain is in reset gets an
-ERROR response. A handshake that the reset interrupts is dropped and flagged
-``LOST`` in the fabric domain.
+disabled, and a waiting configuration is dropped, without ``DISCARD``. The
+buffer, queues and pipelines are emptied, and the effective inverse returns
+to the identity. The fabric domain keeps its shadow configuration, and a
+commit while the compute domain is in reset gets an ERROR response. A
+handshake that the reset interrupts is dropped and flagged ``LOST`` in the
+fabric domain.
 
 ``hresetn`` resets the fabric domain. It is released synchronously to
 ``hclk`` by the system and drives the fabric registers directly, so the
