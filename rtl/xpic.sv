@@ -55,20 +55,21 @@ module xpic
     .rst_out_n (compute_rst_n)
   );
 
-  // Fabric reset as seen by the compute domain
-  xpic_reset_sync u_fabric_seen (
-    .clk       (clk),
-    .rst_in_n  (hresetn),
-    .test_mode (test_mode),
-    .rst_out_n (fabric_seen_n)
+  // Each domain sees the other's reset as data through two stages, so that
+  // every register of one edge takes the same value. The stages have no
+  // reset and keep following the pin while their own domain is in reset.
+  xpic_sync u_fabric_seen (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (hresetn),
+    .q     (fabric_seen_n)
   );
 
-  // Compute reset as seen by the fabric domain
-  xpic_reset_sync u_compute_seen (
-    .clk       (hclk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (compute_seen_n)
+  xpic_sync u_compute_seen (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (compute_seen_n)
   );
 
   assign fabric_reset  = ~fabric_seen_n;
@@ -216,6 +217,8 @@ module xpic
   logic                  gap_event;
   logic                  discard_event;
   logic                  buffer_empty;
+  logic                  head_open;
+  logic [SEQ_W-1:0]      head_seq;
 
   xpic_sf_tracker u_tracker (
     .clk              (clk),
@@ -243,6 +246,8 @@ module xpic
     .sosf_push        (sosf_push),
     .sosf_beat        (sosf_beat),
     .beat_index       (beat_index),
+    .head_open        (head_open),
+    .head_seq         (head_seq),
     .active           (active),
     .pending          (pending),
     .gap_event        (gap_event),
@@ -397,6 +402,8 @@ module xpic
     .est_w         (inv_w),
     .seg_push      (seg_push),
     .seg           (seg),
+    .head_open     (head_open),
+    .head_seq_in   (head_seq),
     .sosf_push     (sosf_push),
     .sosf_beat     (sosf_beat),
     .head_valid    (head_valid),
@@ -499,6 +506,8 @@ module xpic
   end
 
   // Snapshot holding registers, stable until the next take
+  // They have no reset, because the acknowledge of a take can still reach
+  // the fabric copy after rst_n falls, and the copy must then hold the take.
   xpic_clock_gate u_snap_gate (
     .clk         (clk),
     .enable      (snap_take),
@@ -506,18 +515,11 @@ module xpic
     .gclk        (snap_clk)
   );
 
-  always_ff @(posedge snap_clk or negedge compute_rst_n) begin
-    if (!compute_rst_n) begin
-      snap_h      <= '0;
-      snap_w      <= '0;
-      snap_fields <= '0;
-      snap_status <= '0;
-    end else begin
-      snap_h      <= last_h;
-      snap_w      <= inv_w;
-      snap_fields <= field_count;
-      snap_status <= {2'b00, status_compute};
-    end
+  always_ff @(posedge snap_clk) begin
+    snap_h      <= last_h;
+    snap_w      <= inv_w;
+    snap_fields <= field_count;
+    snap_status <= {2'b00, status_compute};
   end
 
   // =========================================================================

@@ -64,11 +64,12 @@ module xpic_cdc_handshake (
 
   // Source status
   // The request falls one cycle after the acknowledge is seen, so both
-  // pulses last exactly one cycle. A start that meets an abort is reported
-  // lost rather than silently ignored.
+  // pulses last exactly one cycle. An abort wins over an acknowledge seen in
+  // the same cycle, which may be one that the destination's reset has
+  // already cleared, and a start that meets an abort is reported lost.
   assign src_busy = request | acknowledge_sync;
-  assign src_done = request & acknowledge_sync;
-  assign src_lost = src_abort & ((request & ~acknowledge_sync) | start_accept);
+  assign src_done = request & acknowledge_sync & ~src_abort;
+  assign src_lost = src_abort & (request | start_accept);
 
   // Protocol check
   always_ff @(posedge src_clk) begin

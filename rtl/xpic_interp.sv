@@ -14,6 +14,8 @@ module xpic_interp
 
   input  logic                   seg_push,
   input  seg_t                   seg,
+  input  logic                   head_open,
+  input  logic [SEQ_W-1:0]       head_seq_in,
 
   input  logic                   sosf_push,
   input  logic [BEAT_IDX_W-1:0]  sosf_beat,
@@ -100,6 +102,7 @@ module xpic_interp
   logic [2:0] seg_head;
   logic [2:0] seg_tail;
   logic [3:0] seg_count;
+  logic [3:0] seg_count_next;
   logic       seg_take;
   logic       seg_accept;
   seg_t       head_seg;
@@ -120,7 +123,7 @@ module xpic_interp
       if (seg_take) begin
         seg_head <= seg_head + 1'b1;
       end
-      seg_count <= seg_count + 4'(seg_accept) - 4'(seg_take);
+      seg_count <= seg_count_next;
     end
   end
 
@@ -144,17 +147,22 @@ module xpic_interp
 
   // The head's seq and type are also kept in flops, so that the store read
   // starts from a register rather than from the queue multiplexer.
+  // With the queue empty they follow the open held segment of the tracker.
   logic [2:0]       head_next;
   seg_t             head_next_seg;
   logic [SEQ_W-1:0] head_seq;
   logic             head_ramped;
 
-  assign head_next     = seg_head + 3'(seg_take);
-  assign head_next_seg = (seg_accept && seg_tail == head_next) ? seg : seg_entry[head_next];
+  assign head_next      = seg_head + 3'(seg_take);
+  assign head_next_seg  = (seg_accept && seg_tail == head_next) ? seg : seg_entry[head_next];
+  assign seg_count_next = seg_count + 4'(seg_accept) - 4'(seg_take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_seq    <= '0;
+      head_ramped <= 1'b0;
+    end else if (seg_count_next == 4'd0) begin
+      head_seq    <= head_seq_in;
       head_ramped <= 1'b0;
     end else begin
       head_seq    <= head_next_seg.est_seq;
@@ -170,7 +178,20 @@ module xpic_interp
 
   assign seq_lead    = head_seq - written_count;
   assign seq_written = seq_lead == 0 || seq_lead[SEQ_W-1] || (seq_lead == 1 && est_push);
-  assign head_ready  = seg_count != 0 && seq_written;
+
+  // Open held segment
+  // Its set-up starts once every earlier segment has left. The next descriptor
+  // that the tracker pushes is then the one that closes it, which only gives
+  // its end.
+  logic                  open_pending;
+  logic                  open_start;
+  logic                  open_close;
+  logic [BEAT_IDX_W-1:0] open_end;
+  logic                  current_idle;
+
+  assign head_ready = seg_count != 0 && seq_written && !open_pending;
+  assign open_start = head_open && seg_count == 0 && !open_pending && seq_written && current_idle;
+  assign open_close = open_pending && seg_count != 0;
 
   // ==========================================================================
   // Set-up pipeline
@@ -185,20 +206,46 @@ module xpic_interp
   logic s3_load;
   logic current_load;
 
+  logic s1_take;
+  logic s1_open;
+  logic s2_open;
+  logic s3_open;
+
   assign s3_load  = s2_valid && (!s3_valid || current_load);
   assign s2_load  = s1_valid && (!s2_valid || s3_load);
-  assign s1_load  = head_ready && (!s1_valid || s2_load);
-  assign seg_take = s1_load;
+  assign s1_take  = head_ready && (!s1_valid || s2_load);
+  assign s1_load  = s1_take || open_start;
+  assign seg_take = s1_take || open_close;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
+      s1_valid     <= 1'b0;
+      s2_valid     <= 1'b0;
+      s3_valid     <= 1'b0;
+      s1_open      <= 1'b0;
+      s2_open      <= 1'b0;
+      s3_open      <= 1'b0;
+      open_pending <= 1'b0;
     end else begin
-      s1_valid <= s1_load || (s1_valid && !s2_load);
-      s2_valid <= s2_load || (s2_valid && !s3_load);
-      s3_valid <= s3_load || (s3_valid && !current_load);
+      s1_valid     <= s1_load || (s1_valid && !s2_load);
+      s2_valid     <= s2_load || (s2_valid && !s3_load);
+      s3_valid     <= s3_load || (s3_valid && !current_load);
+      open_pending <= open_start || (open_pending && !open_close);
+      if (s1_load) begin
+        s1_open <= open_start;
+      end
+      if (s2_load) begin
+        s2_open <= s1_open;
+      end
+      if (s3_load) begin
+        s3_open <= s2_open;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_close) begin
+      open_end <= head_seg.end_beat;
     end
   end
 
@@ -243,8 +290,9 @@ module xpic_interp
   assign far_w      = (est_push && far_index == write_index) ? est_w : store[far_index];
   assign near_w     = (est_push && near_index == write_index) ? est_w : store[near_index];
 
+  // The open segment is held, so its step reciprocal is zero
   always_ff @(posedge s1_clk) begin
-    s1_recip <= head_seg.step_recip;
+    s1_recip <= open_start ? '0 : head_seg.step_recip;
     s1_end   <= head_seg.end_beat;
   end
 
@@ -261,6 +309,8 @@ module xpic_interp
   // ==========================================================================
 
   logic                  current_valid;
+  logic                  current_open;
+  logic                  current_hold;
   logic [BEAT_IDX_W-1:0] current_end;
   logic [BEAT_IDX_W-1:0] pop_count;
   logic                  segment_last;
@@ -268,21 +318,51 @@ module xpic_interp
   logic                  current_clk;
   logic                  ramp_clk;
   logic                  lane_clk;
+  logic                  open_done;
+  logic                  end_load;
+  logic [BEAT_IDX_W-1:0] end_next;
 
-  assign pop          = current_valid && head_valid;
-  assign segment_last = pop && pop_count == current_end;
+  // While the open segment is current every buffered beat is its own, except
+  // from the cycle in which its closing descriptor is queued, when pops wait
+  // for its end. A registered copy keeps that test off the pop path.
+  assign pop          = current_valid && head_valid && !current_hold;
+  assign segment_last = pop && !current_open && pop_count == current_end;
   assign current_free = !current_valid || segment_last;
   assign current_load = current_free && s3_valid;
+  assign current_idle = !s1_valid && !s2_valid && !s3_valid && !current_valid;
+  assign open_done    = open_close && current_open && pop_count == head_seg.end_beat + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
+      current_open  <= 1'b0;
+      current_hold  <= 1'b0;
       pop_count     <= '0;
     end else begin
-      current_valid <= current_load || (current_valid && !segment_last);
+      current_valid <= current_load || (current_valid && !segment_last && !open_done);
+      if (current_load) begin
+        current_open <= s3_open && open_pending && !open_close;
+      end else if (open_close) begin
+        current_open <= 1'b0;
+      end
+      current_hold <= (current_load ? (s3_open && open_pending && !open_close)
+                                    : (current_open && !open_close))
+                    && seg_count_next != 4'd0;
       if (pop) begin
         pop_count <= pop_count + 1'b1;
       end
+    end
+  end
+
+  // End of the current segment: a queued one's own, or the open one's once closed
+  always_comb begin
+    end_load = current_load || (open_close && current_open);
+    if (current_load && !s3_open) begin
+      end_next = s3_end;
+    end else if (open_close) begin
+      end_next = head_seg.end_beat;
+    end else begin
+      end_next = open_end;
     end
   end
 
@@ -291,6 +371,15 @@ module xpic_interp
     .enable      (current_load),
     .test_enable (scan_en),
     .gclk        (current_clk)
+  );
+
+  logic end_clk;
+
+  xpic_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (end_load),
+    .test_enable (scan_en),
+    .gclk        (end_clk)
   );
 
   xpic_clock_gate u_ramp_gate (
@@ -307,8 +396,8 @@ module xpic_interp
     .gclk        (lane_clk)
   );
 
-  always_ff @(posedge current_clk) begin
-    current_end <= s3_end;
+  always_ff @(posedge end_clk) begin
+    current_end <= end_next;
   end
 
   // ==========================================================================

@@ -35,6 +35,9 @@ module xpic_sf_tracker
   output logic [BEAT_IDX_W-1:0] sosf_beat,
   output logic [BEAT_IDX_W-1:0] beat_index,
 
+  output logic                  head_open,
+  output logic [SEQ_W-1:0]      head_seq,
+
   output logic                  active,
   output logic                  pending,
   output logic                  gap_event,
@@ -203,12 +206,14 @@ module xpic_sf_tracker
         sosf_drop   = ready & (~new_enable | (~params_only & ~not_shorter));
         sosf_anchor = ready ? (new_enable & ~params_only & not_shorter) : ~position.agree;
       end
+      // A grid starts only on an empty buffer, so that it never queues
+      // behind the beats of an ended one
       MODE_OFF: begin
-        sosf_anchor = ready & new_enable;
+        sosf_anchor = ready & new_enable & buffer_empty;
         sosf_drop   = ~sosf_anchor;
       end
       default: begin
-        sosf_anchor = ready ? (new_enable & not_shorter) : drained;
+        sosf_anchor = drained & (~ready | new_enable);
         sosf_drop   = ~sosf_anchor;
       end
     endcase
@@ -301,33 +306,44 @@ module xpic_sf_tracker
   end
 
   // Mode
+  mode_t mode_next;
+
+  always_comb begin
+    mode_next = mode;
+    case (mode)
+      MODE_OFF: begin
+        if (anchor) begin
+          mode_next = MODE_RUN;
+        end else if (switch_now && new_enable) begin
+          mode_next = MODE_DRAIN;
+        end
+      end
+      MODE_RUN: begin
+        if (in_valid && in_sosf && sosf_drop) begin
+          mode_next = new_enable ? MODE_DRAIN : MODE_OFF;
+        end
+      end
+      default: begin
+        if (switch_now && !new_enable) begin
+          mode_next = MODE_OFF;
+        end else if (anchor) begin
+          mode_next = MODE_RUN;
+        end else if (buffer_empty) begin
+          mode_next = MODE_WAIT;
+        end
+      end
+    endcase
+  end
+
+  // PENDING covers the drain and the wait for the in_sosf after it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode <= MODE_OFF;
+      mode    <= MODE_OFF;
+      pending <= 1'b0;
     end else begin
-      case (mode)
-        MODE_OFF: begin
-          if (anchor) begin
-            mode <= MODE_RUN;
-          end
-        end
-        MODE_RUN: begin
-          if (in_valid && in_sosf && sosf_drop) begin
-            mode <= new_enable ? MODE_DRAIN : MODE_OFF;
-          end
-        end
-        default: begin
-          if (switch_now && !new_enable) begin
-            mode <= MODE_OFF;
-          end else if (anchor) begin
-            mode <= MODE_RUN;
-          end else if (switch_now) begin
-            mode <= MODE_DRAIN;
-          end else if (buffer_empty) begin
-            mode <= MODE_WAIT;
-          end
-        end
-      endcase
+      mode    <= mode_next;
+      pending <= (~fabric_reset & (take | (waiting & ~switch_now)))
+               | (mode_next == MODE_DRAIN) | (mode_next == MODE_WAIT);
     end
   end
 
@@ -498,6 +514,11 @@ module xpic_sf_tracker
     end
   end
 
+  // Open held segment before a grid's first field, whose inverse is already
+  // known, so that its beats can leave before the segment ends
+  assign head_open = (seg_state == SEG_HEAD);
+  assign head_seq  = fields_done;
+
   // =========================================================================
   // Accepted-beat registers
   // =========================================================================
@@ -604,9 +625,8 @@ module xpic_sf_tracker
   // =========================================================================
 
   assign active        = active_cfg.enable;
-  assign pending       = waiting;
-  assign gap_event     = in_valid & active_cfg.enable
-                       & (in_sosf ? (sosf_drop & ~(ready & ~new_enable)) : ~run);
+  assign gap_event     = in_valid & (in_sosf ? (sosf_drop & (ready ? new_enable : active_cfg.enable))
+                                             : (active_cfg.enable & ~run));
   assign discard_event = fabric_reset & (waiting | take);
 
   // One descriptor per cycle at most

@@ -6,14 +6,15 @@
 # Resets
 # ---------------------------------------------------------------------------
 
-# rst_n asserts asynchronously and is released through a synchronizer (or held
-# by the tester in test mode), so its delay is bounded and it has no hold check
+# rst_n clears the compute reset synchronizer asynchronously and is sampled by
+# the fabric domain's two-stage synchronizer (or held by the tester in test
+# mode), so its delay is bounded and it has no hold check
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# hresetn is an hclk input but also clears the compute side's own reset
-# synchronizer, which samples it asynchronously; the bound counts from the
-# hclk edge, so it spans the input delay too
+# hresetn is an hclk input that the compute domain samples through a
+# two-stage synchronizer. The bound counts from the hclk edge, so it spans
+# the input delay too.
 set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn] -to [get_clocks clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 

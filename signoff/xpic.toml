@@ -42,15 +42,21 @@ reason = "scan chains are stitched by location after placement; functional mode 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
+to     = ["u_compute_reset.stage1", "u_compute_reset.stage2"]
 modes  = ["func"]
-reason = "the compute reset is released through two-stage reset synchronizers, one in each domain"
+reason = "rst_n clears the compute domain's reset synchronizer asynchronously, and that synchronizer releases the compute registers in two clk stages"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_compute_seen.stage1"]
+reason = "the fabric domain takes rst_n as data through a two-stage synchronizer with no reset, so that every hclk register sees the compute reset in the same cycle, asserted and released"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["hresetn"]
-to     = ["u_fabric_seen.stage1", "u_fabric_seen.stage2"]
-modes  = ["func"]
-reason = "the compute domain sees the fabric reset through a two-stage reset synchronizer; the fabric registers take hresetn as an hclk input, since the system releases it synchronously to hclk (block specification, clocks and resets)"
+to     = ["u_fabric_seen.stage1"]
+reason = "the compute domain takes hresetn as data through a two-stage synchronizer with no reset, so that every clk register sees the fabric reset in the same cycle, asserted and released; the fabric registers take hresetn as an hclk input, since the system releases it synchronously to hclk (block specification, clocks and resets)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -59,7 +65,7 @@ reason = "4-phase handshake request and acknowledge, each through a two-stage sy
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["sticky", "u_tracker.active_cfg[122]", "u_tracker.waiting"]
+from   = ["sticky", "u_tracker.active_cfg[122]", "u_tracker.pending"]
 reason = "status levels of the compute domain, each bit independent, through two-stage synchronizers"
 
 [[crossing]]
@@ -70,7 +76,7 @@ reason = "shadow configuration and commit flags, held stable while the commit ha
 [[crossing]]
 scheme = "qualified"
 from   = ["snap_h", "snap_w", "snap_fields", "snap_status"]
-reason = "snapshot holding registers, stable from the take until the next request and loaded on the synchronized acknowledge"
+reason = "snapshot holding registers, stable from the take until the next request, through rst_n too, and copied on the synchronized acknowledge"
 
 # Unread inputs
 [[allow]]

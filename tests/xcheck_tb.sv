@@ -326,8 +326,8 @@ module xcheck_tb;
       end
     join
 
-    // rst_n alone in mid-traffic, then a commit while the compute domain is
-    // in reset and a read in the first cycle after it
+    // rst_n alone in mid-traffic, then a commit once the fabric domain sees
+    // the compute domain in reset, and a read in the first cycle after it
     fork
       stream(300);
       begin
@@ -337,6 +337,7 @@ module xcheck_tb;
         #3.3;
         rst_n = 1'b0;
         asserted = $realtime;
+        repeat (3) @(posedge hclk);
         transfer(1'b1, A_COMMIT, 32'h1, 1'b0, resp, rdata);
         if (resp !== 1'b1) fail("a commit in rst_n was not refused");
         if ($realtime < asserted + 4.0 * HCLK_NS) #(asserted + 4.0 * HCLK_NS - $realtime);

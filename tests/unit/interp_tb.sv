@@ -75,6 +75,8 @@ module interp_tb;
     .est_w         (est_w),
     .seg_push      (seg_push),
     .seg           (seg),
+    .head_open     (1'b0),
+    .head_seq_in   ('0),
     .sosf_push     (sosf_push),
     .sosf_beat     (sosf_beat),
     .head_valid    (head_valid),
