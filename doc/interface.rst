@@ -70,6 +70,13 @@ Reads of unmapped addresses and of ``COMMIT`` and ``SNAPSHOT`` return zero,
 and writes to unmapped addresses or to read-only registers are ignored, with
 OKAY.
 
+The fabric domain sees ``rst_n`` through a two-stage synchronizer. A
+``COMMIT`` or ``SNAPSHOT`` write whose address phase ends at the fourth
+``hclk`` edge after ``rst_n`` falls, or later, is refused as made while the
+compute domain is in reset. One whose address phase ends at the second edge
+or earlier is taken, and one that ends at the third edge can meet either
+outcome. ``COMPUTE_RESET`` follows the same synchronizer.
+
 3. Registers
 ============
 
@@ -135,7 +142,8 @@ Bit    Name               Domain  Meaning
 2      ``DISCARD``        clk     sticky: a waiting configuration was discarded by ``hresetn``
 3      ``OVERRUN``        clk     sticky: a queue or the buffer overflowed (unsupported input)
 4      ``ACTIVE``         clk     level: the active configuration is enabled
-5      ``PENDING``        clk     level: a configuration is waiting to take effect
+5      ``PENDING``        clk     level: a configuration waits to take effect, or a drain
+                                  runs or waits for the ``in_sosf`` that ends it
 6      ``COMPUTE_RESET``  clk     level: the compute domain is in reset
 8      ``COMMIT_BUSY``    hclk    level: the commit handshake is in flight
 9      ``SNAP_BUSY``      hclk    level: the snapshot handshake is in flight
@@ -165,7 +173,8 @@ A configuration takes effect at an ``in_sosf``                        not before
 ``irq`` falls after a clear of every enabled bit                      within 9 ``hclk`` cycles
 ``COMMIT_BUSY`` clears                                                within 12 ``hclk`` cycles
 ``SNAP_BUSY`` clears                                                  within 12 ``hclk`` cycles
-``GAP``, ``DISCARD``, ``ACTIVE`` and ``PENDING`` follow their events  within 1 ``clk`` cycle
+``GAP``, ``ACTIVE`` and ``PENDING`` follow their events               within 1 ``clk`` cycle
+``DISCARD`` follows ``hresetn``                                       within 4 ``clk`` cycles
 ``FLOOR`` follows the last beat of its field                          within 21 ``clk`` cycles, or 37 for a
                                                                       field that waits for the inversion
 ====================================================================  =====================================
@@ -190,6 +199,11 @@ Snapshot in flight and a read of its registers     the read returns the previous
                                                    snapshot
 ``hresetn`` during a commit                        the handshake is dropped; a configuration already
                                                    copied is discarded before it can take effect
-``rst_n`` during a commit or snapshot              the handshake is dropped and ``LOST`` set
+``rst_n`` during a commit or snapshot              when the fabric domain sees ``rst_n`` (section 2)
+                                                   while the request is out, the handshake is dropped
+                                                   and ``LOST`` set; once the acknowledge has
+                                                   returned the handshake is complete, a snapshot
+                                                   holds the values taken, and ``rst_n`` clears a
+                                                   copied configuration as it clears the active one
 Commit while the compute domain is in reset        ERROR
 =================================================  =====================================================

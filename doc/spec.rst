@@ -227,10 +227,11 @@ The accepted stream is divided into segments, each a run of whole beats.
 
 Every accepted beat leaves exactly once and in order. After ``OVERRUN``
 (input outside the supported ranges) the output is not defined until
-``rst_n``. A ramped segment
-leaves only once ``W_eff(k+1)`` is known, and a held segment once its
-inverse is known. ``out_sosf`` is set on the beat that carried an accepted
-``in_sosf``. The estimate gain and the floor of a field are those active at
+``rst_n``. A ramped segment leaves only once ``W_eff(k+1)`` is known, and a
+held segment once its inverse is known. The held segment before a grid's
+first field has its inverse when it starts, so its beats leave as they
+arrive, without waiting for the beat that ends it. ``out_sosf`` is set on the
+beat that carried an accepted ``in_sosf``. The estimate gain and the floor of a field are those active at
 the field's first beat.
 
 3.2 Configuration switch
@@ -241,40 +242,52 @@ accepted while it is. A commit copies the shadow configuration into the
 next-configuration register, which becomes ready 4 ``clk`` cycles after the
 copy. A later commit replaces a waiting configuration and restarts that
 count. At the first accepted-or-dropped ``in_sosf`` beat while it is ready,
-the next configuration becomes active and the cases below apply.
+the next configuration becomes active and the cases below apply. The block
+is running while a grid runs, disabled while the active configuration is
+disabled, and in a drain from a drain's start until a grid starts after it.
 
-===========================================  ==============================================
-New configuration                            Action at the ``in_sosf`` beat
-===========================================  ==============================================
-disabled                                     the beat and later beats are dropped; the
-                                             current segment ends held; the buffer drains
-enabled, active one disabled                 the grid starts at this beat, which is accepted
-enabled, grid equal, ``in_sosf`` agrees      nothing changes but the field parameters
-enabled, ``P + L`` not shorter               the current segment ends held; the grid
-                                             restarts at this beat, which is accepted
-enabled, ``P + L`` shorter than active       drain: the beat and later beats are dropped
-                                             until the buffer is empty, and the grid then
-                                             starts at the next ``in_sosf``
-===========================================  ==============================================
+=================  =======================================  ==============================================
+Block              New configuration                        Action at the ``in_sosf`` beat
+=================  =======================================  ==============================================
+any                disabled                                 the beat and later beats are dropped; the
+                                                            current segment ends held; the buffer drains
+disabled or in a   enabled, buffer empty                    the grid starts at this beat, which is accepted
+drain
+disabled or in a   enabled, buffer not empty                drain: the beat and later beats are dropped
+drain                                                       until the buffer is empty, and the grid then
+                                                            starts at the next ``in_sosf``
+running            enabled, grid equal, ``in_sosf`` agrees  nothing changes but the field parameters
+running            enabled, ``P + L`` not shorter           the current segment ends held; the grid
+                                                            restarts at this beat, which is accepted
+running            enabled, ``P + L`` shorter than active   drain, as above
+=================  =======================================  ==============================================
 
 The grid is equal when ``F``, ``P``, ``L``, ``CODE_LOG2``, ``CODE_X`` and
-``CODE_Y`` are all equal. The drain keeps the estimate-to-apply latency
-within its limit, because input and output both carry one beat a cycle and
-a backlog of ``(P + L) / LANES`` beats could not otherwise shrink. Each beat
-that is dropped while the active configuration is enabled, during the drain
-or while waiting for the ``in_sosf`` after it, sets ``GAP``.
+``CODE_Y`` are all equal. A grid therefore starts on an empty buffer, or
+restarts behind at most the backlog of a grid whose ``P + L`` is not longer
+than its own, so its intervals never queue behind more beats than the
+interpolator's queues and the latency limit allow. The drain keeps the
+estimate-to-apply latency within its limit, because input and output both
+carry one beat a cycle and a backlog of ``(P + L) / LANES`` beats could not
+otherwise shrink. Inside a drain an enabled configuration, an equal grid
+included, takes effect and the drain goes on until the buffer is empty. Each
+beat that is dropped while the active configuration is enabled, during the
+drain or while waiting for the ``in_sosf`` after it, sets ``GAP``, and so
+does the ``in_sosf`` beat that starts a drain.
 
 The drain ends when the buffer is empty; the first ``in_sosf`` after that
-starts the grid and is accepted. A switch that falls inside a drain is judged
-against the draining configuration by the same table. Software that needs
-the latency limit across two commits waits for ``PENDING`` to clear between
-them, because a second commit inside a drain can leave a backlog longer than
-the new configuration's ``P + L``.
+starts the grid and is accepted. ``PENDING`` stays set from a commit until
+the configuration takes effect and, when that starts a drain, until the grid
+starts after it.
 
 A commit captured at a ``clk`` edge can switch at the fourth edge after it
 at the earliest. A commit and a ready switch in one cycle switch the
-configuration that was waiting, and the new one waits. A fabric reset
-together with a switch discards the waiting configuration.
+configuration that was waiting, and the new one waits. The tracker sees
+``hresetn`` through a two-stage synchronizer. An ``in_sosf`` that the input
+register samples at the first ``clk`` edge after ``hresetn`` falls, or
+earlier, can still switch the waiting configuration, one sampled at the third
+edge or later finds it discarded, and one sampled at the second edge can
+meet either outcome.
 
 A waiting configuration is discarded, and ``DISCARD`` set, when the
 synchronized fabric reset arrives before it takes effect, because the
@@ -306,6 +319,15 @@ The count starts at the sampling edge, so the output register's edge is the
 previous one (only the first field after a restart) waits for it, and no
 interval's far estimate is such a field. The remaining 10 cycles are the
 margin for timing fixes.
+
+A held beat leaves by 40 cycles after the edge that samples the beat that
+releases it, or by one cycle after the deadline of the beat before it,
+whichever is later. A beat of the held segment before a grid's first field
+releases itself, and any other held beat is released by the beat that ends
+its segment (the ``in_sosf`` of a restart or a switch). On an otherwise
+empty buffer a beat that releases itself leaves 10 cycles after its sampling
+edge, and behind earlier beats it leaves at most 5 cycles after the beat
+before it.
 
 4. Delay buffer
 ===============
@@ -354,6 +376,11 @@ to the identity. The fabric domain keeps its shadow configuration, and a
 commit while the compute domain is in reset gets an ERROR response. A
 handshake that the reset interrupts is dropped and flagged ``LOST`` in the
 fabric domain.
+
+Each domain takes the other's reset as data through a two-stage
+``xpic_sync`` with no reset of its own, so that all its registers see the
+assertion and the release in the same cycle, two or three cycles of their
+own clock after the pin changes.
 
 ``hresetn`` resets the fabric domain. It is released synchronously to
 ``hclk`` by the system and drives the fabric registers directly, so the
