@@ -39,7 +39,7 @@ Port               Dir     Width            Clock  Function
 ``ahb_hrdata``     out     32               hclk   read data
 ``irq``            out     1                hclk   any enabled status bit is set
 ``scan_en``        in      1                       scan shift enable, also the clock gates' test enable
-``test_mode``      in      1                       bypasses reset synchronizers, disables the SRAMs
+``test_mode``      in      1                       bypasses the reset synchronizer, disables the SRAMs
 ``scan_in``        in      16                      scan chain inputs
 ``scan_out``       out     16                      scan chain outputs
 =================  ======  ===============  =====  ==================================================

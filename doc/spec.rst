@@ -472,6 +472,7 @@ gain hold margin.
 ========
 
 Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` registers and
-chain 15 the ``hclk`` registers. With ``test_mode`` high the reset
-synchronizers are bypassed, so the reset pins control every register, and
-the SRAMs are disabled. No chain ends on a synchronizer's first stage.
+chain 15 the ``hclk`` registers. With ``test_mode`` high the compute reset
+synchronizer is bypassed, so the reset pins control every register that has
+a reset, and the SRAMs are disabled. No chain ends on a synchronizer's first
+stage.
