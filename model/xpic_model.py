@@ -256,6 +256,7 @@ class Xpic:
         self.count = 0
         self.history = [list(IDENTITY)]
         self.undecided = []
+        self.pushed = 0
         self.out = []
         self.segments = []
         self.sosf_beats = []
@@ -286,13 +287,15 @@ class Xpic:
 
     def _levels(self):
         self.status["ACTIVE"] = bool(self.active.enable)
-        self.status["PENDING"] = self.waiting is not None
+        self.status["PENDING"] = self.waiting is not None or self.mode == "drain"
 
     # Input beat
 
-    def beat(self, sosf, lanes):
+    # The model does not track the buffer. Outside a running grid, busy tells
+    # it that the buffer still holds beats of an ended grid at this in_sosf.
+    def beat(self, sosf, lanes, busy=False):
         if sosf:
-            self._switch()
+            self._switch(busy)
         if self.mode != "run":
             self.dropped += 1
             if self.active.enable:
@@ -303,9 +306,9 @@ class Xpic:
     def _agrees(self):
         return (self.count - self.anchor) % (self.grid.period // LANES) == 0
 
-    def _switch(self):
+    def _switch(self, busy):
         if self.waiting is None:
-            if self.mode == "drain":
+            if self.mode == "drain" and not busy:
                 self._start()
             elif self.mode == "run" and not self._agrees():
                 self._cut()
@@ -314,24 +317,31 @@ class Xpic:
 
         old, new = self.active, self.waiting
         self.active, self.waiting = new, None
-        self._levels()
 
-        # Leaving the disabled state always restarts, because no grid runs to
-        # compare with. During a drain P + L is compared with the draining one.
+        # Outside a running grid an enabled configuration starts one only with
+        # the buffer empty, and drains first otherwise. In a running grid P + L
+        # is compared with the active one.
         if not new.enable:
             self._cut()
             self.mode = "off"
-        elif self.mode == "run" and new.grid() == old.grid() and self._agrees():
-            return
-        elif self.mode == "off" or new.period + new.field >= old.period + old.field:
+        elif self.mode != "run":
+            if busy:
+                self.mode = "drain"
+            else:
+                self._start()
+        elif new.grid() == old.grid() and self._agrees():
+            pass
+        elif new.period + new.field >= old.period + old.field:
             self._cut()
             self._start()
         else:
             self._cut()
             self.mode = "drain"
+        self._levels()
 
     def _start(self):
         self.mode = "run"
+        self._levels()
         self.grid = replace(self.active)
         self.anchor = self.count
         self.field_start = None
@@ -339,20 +349,22 @@ class Xpic:
         self.field_beats = []
 
     def _cut(self):
-        if self.undecided:
-            self._push(self.undecided[-1][0], False, 0)
+        if self.pushed < self.count:
+            self._push(self.count - 1, False, 0)
 
     def _accept(self, sosf, lanes):
         index = self.count
         self.count += 1
-        self.undecided.append((index, sosf, lanes))
         if sosf:
             self.sosf_beats.append(index % 4096)
 
-        # grid position
+        # The head of a grid, up to its first field start, leaves at once.
+        # No field completes inside it, so its inverse is already known.
         offset = index - self.anchor - self.grid.first // LANES
         if offset < 0:
+            self._release([(index, sosf, lanes)], False, self.history[-1], None, 0)
             return
+        self.undecided.append((index, sosf, lanes))
         m, phase = divmod(offset, self.grid.period // LANES)
         length = self.grid.field // LANES
         if phase >= length:
@@ -360,7 +372,7 @@ class Xpic:
 
         # field start
         if phase == 0:
-            if m == 0 and self.undecided[0][0] < index:
+            if m == 0 and self.pushed < index:
                 self._push(index - 1, False, 0)
             self.field_start = (index, replace(self.active))
             self.field_beats = []
@@ -386,20 +398,21 @@ class Xpic:
         self.previous_params = params
 
     def _push(self, end, ramped, step_recip):
-        count = end + 1 - self.undecided[0][0]
+        count = sum(1 for beat in self.undecided if beat[0] <= end)
         beats = self.undecided[:count]
         del self.undecided[:count]
+        self.pushed = end + 1
 
         seq = len(self.history) - 1
         self.segments.append({"end_beat": end % 4096, "ramped": ramped,
                               "est_seq": seq % 256, "step_recip": step_recip})
+        self._release(beats, ramped, self.history[seq], self.history[seq - 1], step_recip)
 
-        # release
+    def _release(self, beats, ramped, far, near, step_recip):
         if ramped:
-            near = self.history[seq - 1]
-            s = step(near, self.history[seq], step_recip)
+            s = step(near, far, step_recip)
         else:
-            near = self.history[seq]
+            near = far
             s = [0] * 8
         rho = [part << 24 for part in near]
         for _, sosf, lanes in beats:

@@ -75,14 +75,16 @@ module xpic_tb;
   localparam int X_QUIET_X  = 3;
 
   // Registers and status bits
-  localparam logic [11:0] A_COMMIT  = 12'h030;
-  localparam logic [11:0] A_STATUS  = 12'h034;
-  localparam logic [11:0] A_IRQ_EN  = 12'h038;
+  localparam logic [11:0] A_COMMIT   = 12'h030;
+  localparam logic [11:0] A_STATUS   = 12'h034;
+  localparam logic [11:0] A_IRQ_EN   = 12'h038;
+  localparam logic [11:0] A_SNAPSHOT = 12'h03C;
   localparam int ST_DISCARD     = 2;
   localparam int ST_ACTIVE      = 4;
   localparam int ST_PENDING     = 5;
   localparam int ST_RESET       = 6;
   localparam int ST_COMMIT_BUSY = 8;
+  localparam int ST_SNAP_BUSY   = 9;
   localparam int ST_LOST        = 10;
 
   // =========================================================================
@@ -259,6 +261,10 @@ module xpic_tb;
   int  untouched_count = 0;
   int  lost_count      = 0;
   int  kept_count      = 0;
+  int  snap_lost_count = 0;
+  int  snap_kept_count = 0;
+  int  snap_lost_last  = -1000000;
+  int  snap_kept_first = 1000000;
   int  sweep_offset    = 0;
   real commit_done_ns  = 0.0;
   real sosf_sample_ns  = -1.0;
@@ -303,6 +309,11 @@ module xpic_tb;
     if (taken_count + discarded_count + untouched_count + lost_count + kept_count > 0)
       $display("sweep outcomes: taken %0d, discarded %0d, not copied %0d, lost %0d, completed %0d",
                taken_count, discarded_count, untouched_count, lost_count, kept_count);
+    if (snap_lost_count + snap_kept_count > 0)
+      $display("snapshot sweep outcomes: lost %0d, completed %0d", snap_lost_count, snap_kept_count);
+    if (snap_lost_count > 0 && snap_kept_count > 0)
+      $display("snapshot sweep: lost up to %0d ps, completed from %0d ps", snap_lost_last,
+               snap_kept_first);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", failures);
     $finish(0);
@@ -842,6 +853,24 @@ module xpic_tb;
       return;
     end
 
+    // rst_n across a snapshot, whose registers the scenario reads afterwards
+    if (kind == 3) begin
+      poll(A_STATUS, 32'h1 << ST_RESET | 32'h1 << ST_SNAP_BUSY, 32'h0, 64);
+      single(1'b0, A_STATUS, 32'h0, 1'b0);
+      status = chain_rdata[0];
+      if (status[ST_ACTIVE] || status[ST_PENDING])
+        fail("configuration active or waiting after rst_n");
+      if (status[ST_LOST]) begin
+        snap_lost_count++;
+        if (sweep_offset > snap_lost_last) snap_lost_last = sweep_offset;
+      end else begin
+        snap_kept_count++;
+        if (sweep_offset < snap_kept_first) snap_kept_first = sweep_offset;
+      end
+      $display("sweep rst_n on SNAPSHOT: %s", status[ST_LOST] ? "lost" : "completed");
+      return;
+    end
+
     if (kind == 1) begin
       single(1'b0, A_STATUS, 32'h0, 1'b0);
       status = chain_rdata[0];
@@ -1015,8 +1044,8 @@ module xpic_tb;
           join_none
           run_transfers(1);
           sweep_offset = offset;
-          $display("sweep: reset %s at %0d ps from the COMMIT write", mask[0] ? "hresetn" : "rst_n",
-                   offset);
+          $display("sweep: reset %s at %0d ps from the %s write", mask[0] ? "hresetn" : "rst_n",
+                   offset, address == A_SNAPSHOT ? "SNAPSHOT" : "COMMIT");
         end
 
         B_END: begin
@@ -1085,6 +1114,8 @@ module xpic_tb;
         fail($sformatf("hresetn sweep: not copied at %0d ps but discarded from %0d ps",
                        early_last[1], late_first[1]));
     end
+    if ((snap_lost_count > 0) != (snap_kept_count > 0))
+      fail("rst_n sweep did not span the snapshot handshake");
     if (lost_count + kept_count > 0) begin
       if (lost_count == 0 || kept_count == 0) fail("rst_n sweep did not span the commit handshake");
       if (early_last[0] - late_first[0] > SWEEP_TOLERANCE_PS)

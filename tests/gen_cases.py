@@ -55,6 +55,13 @@ IRQ_CLEAR_LIMIT = 9
 # intervals). Every scenario asserts it beat by beat, for driven and accepted beats.
 SOSF_SPACING_BEATS = 1024 // 4
 
+# Every beat leaves by 40 clk cycles after the input beat that released it (testbench)
+LATENCY_LIMIT = 40
+
+# An in_sosf outside a running grid comes at least this many clk cycles before the
+# buffer can have emptied, or after it must have, so that the model is told its state
+BUFFER_MARGIN = 100
+
 # ---------------------------------------------------------------------------
 # Registers
 # ---------------------------------------------------------------------------
@@ -186,12 +193,12 @@ class Track:
         self.tags = []
         self.last_sosf = None
 
-    def feed(self, index, sosf, lanes, tag, spacing=False):
+    def feed(self, index, sosf, lanes, tag, spacing=False, busy=False):
         model = self.model
         count = model.count
         out = len(model.out)
         released = len(model.released)
-        model.beat(sosf, lanes)
+        model.beat(sosf, lanes, busy)
         if model.count > count:
             self.tags.append(tag)
             if sosf:
@@ -225,6 +232,7 @@ class Scenario:
         self.name = name
         self.sosf_spacing = sosf_spacing
         self.last_sosf = None
+        self.last_sosf_taken = False
         self.throughput = throughput
         self.test_mode = test_mode
         self.stream = []
@@ -239,6 +247,8 @@ class Scenario:
         self.guard = False
         self.checked = True
         self.stream_cycles = 0
+        self.samples = []
+        self.last_pause = 0
         self.bus_cycles = 0
         self.rst_count = 0
         self.hreset_count = 0
@@ -261,24 +271,58 @@ class Scenario:
     def s_op(self, op, arg=0, arg2=0, data=0):
         self.stream.append(op << 248 | (arg & 0xFFFFFF) << 224 | (arg2 & 0xFFFFFFFF) << 192 | data)
 
-    def beat(self, sosf, lanes, tag=0, model_sosf=None):
+    def beat(self, sosf, lanes, tag=0, busy=False, close=False):
         assert self.tracks is not None, "beat before the first reset"
         assert not (sosf and self.guard), "in_sosf inside a commit window"
         if sosf and self.sosf_spacing:
-            # Every in_sosf beat driven, accepted or dropped, keeps the spacing too
-            assert self.last_sosf is None or self.beats - self.last_sosf >= SOSF_SPACING_BEATS, \
+            # Every in_sosf beat driven, accepted or dropped, keeps the spacing too. A close
+            # one may follow an in_sosf that every model dropped, since accepted beats are
+            # still checked.
+            near = self.last_sosf is not None and self.beats - self.last_sosf < SOSF_SPACING_BEATS
+            assert not near or (close and not self.last_sosf_taken), \
                 f"in_sosf {self.beats - self.last_sosf} beats after the one before"
             self.last_sosf = self.beats
+        if sosf:
+            self.buffer_claim(busy)
         self.s_op(S_BEAT, int(sosf), 0, pack_lanes(lanes))
-        seen = sosf if model_sosf is None else model_sosf
+        self.samples.append(self.stream_cycles)
+        counts = [track.model.count for track in self.tracks]
         for track in self.tracks:
-            track.feed(self.beats, seen, lanes, tag, self.sosf_spacing)
+            track.feed(self.beats, sosf, lanes, tag, self.sosf_spacing, busy)
+        if sosf:
+            self.last_sosf_taken = any(track.model.count > count
+                                       for track, count in zip(self.tracks, counts))
         self.beats += 1
         self.stream_cycles += 1
 
-    def send(self, stream):
-        for sosf, lanes, tag in stream:
-            self.beat(sosf, lanes, tag)
+    def send(self, stream, busy=()):
+        for b, (sosf, lanes, tag) in enumerate(stream):
+            self.beat(sosf, lanes, tag, busy=b in busy)
+
+    def buffer_claim(self, busy):
+        # Where the buffer matters, the last beat of the ended grid leaves no sooner than
+        # its release and one beat a cycle allow, and by its deadline. Pauses of unknown
+        # length only empty the buffer sooner, so a busy buffer is judged from the beats
+        # released since the last pause.
+        now = self.stream_cycles
+        for track in self.tracks:
+            model = track.model
+            enabling = model.waiting is not None and model.waiting.enable
+            if model.mode == "run" or (model.mode == "off" and not enabling):
+                continue
+            earliest = deadline = None
+            for _, _, ready in track.entries:
+                sample = self.samples[ready]
+                deadline = sample + LATENCY_LIMIT if deadline is None else \
+                    max(sample + LATENCY_LIMIT, deadline + 1)
+                if sample >= self.last_pause:
+                    earliest = sample if earliest is None else max(sample, earliest + 1)
+            if busy:
+                assert earliest is not None and earliest - now >= BUFFER_MARGIN, \
+                    f"in_sosf on beat {self.beats}: the buffer may be empty"
+            else:
+                assert deadline is None or now - deadline >= BUFFER_MARGIN, \
+                    f"in_sosf on beat {self.beats}: the buffer may still hold beats"
 
     def sosf_wait(self):
         # Driven beats still due before an in_sosf keeps the spacing
@@ -298,6 +342,8 @@ class Scenario:
 
     def wait_bus(self, mark, strict=False):
         self.s_op(S_WAITBUS, mark, int(strict))
+        if not strict:
+            self.last_pause = self.stream_cycles
 
     def new_epoch(self, checked=True):
         self.close_epoch()
@@ -321,6 +367,7 @@ class Scenario:
 
     def wait_reset(self, kind, count):
         self.s_op(S_WAITRST, count, kind)
+        self.last_pause = self.stream_cycles
 
     # Bus thread
 
@@ -397,8 +444,8 @@ class Scenario:
         self.b_op(B_NOSEL, trans, 0, data, address)
         self.bus_cycles += 2
 
-    def sweep(self, kind, offset_ps, data=1):
-        self.b_op(B_SWEEP, offset_ps, kind, data, COMMIT)
+    def sweep(self, kind, offset_ps, data=1, address=COMMIT):
+        self.b_op(B_SWEEP, offset_ps, kind, data, address)
         self.bus_cycles += 20
         if kind == 0:
             self.rst_count += 1
@@ -572,6 +619,176 @@ def residual(scenario):
             print(f"  residual {name}: {10 * math.log10(max(leak, 1e-9) / wanted):6.1f} dB")
 
 
+def fresh_compute(scenario, rng, phase_ps):
+    # rst_n alone, then dropped beats until an in_sosf keeps the spacing
+    scenario.rst(0, phase_ps)
+    scenario.wait_release(0, scenario.rst_release_count)
+    scenario.poll(STATUS, ST_RESET, 0)
+    scenario.send(symbols(Config(), scenario.sosf_wait(), 1024, fixed([[1, 0], [0, 1]]), rng))
+
+
+# ---------------------------------------------------------------------------
+# Scenario parts
+# ---------------------------------------------------------------------------
+
+def held_head(scenario):
+    # F = 1,024 at P = 2,048, with GAIN and STEP at their reset values. The twenty beats
+    # from the anchor leave with no further input, multiplied by the identity.
+    rng = random.Random(13)
+    cfg = Config(enable=1, first=1024, period=2048, field=32, code_log2=3, code_x=0, code_y=1)
+    channel = fixed([[0.94, 0.12 + 0.05j], [-0.08j, 1.03]])
+    scenario.commit(cfg)
+    scenario.idle(24)
+    source = marked(symbols(cfg, 300, 256, channel, rng), 0)
+    scenario.send(source[:20])
+    scenario.idle(120)
+
+    # The rest of the head and the first field, then a restart whose head is held with
+    # that field's inverse. The reset gain makes the estimate 64 times too small, so the
+    # inverse saturates, and the amplitude is low enough that the outputs do not.
+    scenario.send(source[20:])
+    assert len(scenario.model.fields) == 1
+    scenario.send(marked(symbols(cfg, 20, 256, channel, rng), 0))
+    scenario.idle(120)
+    scenario.settle()
+    scenario.check_status()
+    scenario.resume()
+    fresh_compute(scenario, rng, 1300)
+
+
+def pending_drain(scenario):
+    # P + L from 1,536 down to 192 at full rate, in_sosf every 256 beats. PENDING stays set
+    # through the drain and the wait for the next in_sosf, so a commit that waits for it
+    # to clear takes effect in the new grid.
+    rng = random.Random(14)
+    fresh_compute(scenario, rng, 2300)
+    channel = rotating([[0.97, 0.1 - 0.06j], [0.09j, 0.92]], 8000)
+    first = make_config(1024, 512, code_log2=2, code_x=0, code_y=1)
+    drained = make_config(128, 64, code_log2=2, code_x=0, code_y=1)
+    second = make_config(256, 128, code_log2=2, code_x=0, code_y=1)
+    scenario.commit(first)
+    source = symbols(first, 7 * 256 + 20, 1024, channel, rng, superframe=1024)
+    scenario.send(source[:1600])
+    scenario.send(scenario.commit_window(drained, 150, source[1600:]))
+    assert scenario.model.mode == "drain"
+
+    # Paused 20 beats into the drain, with about 300 old beats still in the buffer
+    scenario.settle()
+    scenario.check_status()
+    scenario.resume()
+
+    # The grid starts at the in_sosf 256 beats after the drain's, long after the buffer
+    # has emptied. The bus polls PENDING meanwhile and commits once it reads zero.
+    scenario.poll(STATUS, ST_PENDING, 0, limit=250)
+    scenario.program(second)
+    mark = scenario.commit_bus()
+    scenario.idle(300)
+    scenario.send(symbols(drained, 2 * 256 - 20, 1024, channel, rng, start=-236 * LANES,
+                          superframe=1024))
+    scenario.wait_bus(mark, strict=True)
+    scenario.commit_model()
+    assert scenario.model.mode == "run" and scenario.model.grid.period == drained.period
+    scenario.send(symbols(second, 6 * 64 + 40, 1024, channel, rng, superframe=1024))
+    scenario.settle()
+    scenario.check_status()
+    scenario.resume()
+
+
+def backlog(scenario, rng, channel, ended, new, delay, marks, busy, pause=False):
+    # A grid of P = 2,048 and L = 512 is ended at its second in_sosf by a drain or a
+    # disable, with 512 beats still to leave. The new configuration is committed at once.
+    # Its first in_sosf comes delay beats after the commit and the others at marks after
+    # that, and the grid may start only at the first one that finds the buffer empty.
+    long = make_config(2048, 512, code_log2=2, code_x=0, code_y=1)
+    assert scenario.sosf_wait() == 0
+    scenario.commit(long, clear=ST_GAP)
+    fields = len(scenario.model.fields)
+    source = symbols(long, 513, 1024, channel, rng, superframe=2048)
+    scenario.send(source[:300])
+    rest = scenario.commit_window(ended, 150, source[300:])
+    scenario.program(new)
+    scenario.send(rest)
+    assert scenario.model.mode != "run" and len(scenario.model.fields) == fields + 1
+
+    # The commit window takes 70 beats, and the new grid runs 288 beats after its start
+    lead = 70 + delay
+    tail = symbols(new, lead + marks[-1] + 288, 1024, channel, rng, start=-lead * LANES)
+    tail = scenario.commit_window(None, 70, marked(tail, *(lead + m for m in marks)))
+    for b, (sosf, lanes, tag) in enumerate(tail):
+        if pause and b == delay + 1:
+            scenario.settle()
+            scenario.check_status()
+            scenario.resume()
+        scenario.beat(sosf, lanes, tag, busy=b - delay in busy, close=b == delay)
+    model = scenario.model
+    assert model.mode == "run" and model.anchor == model.count - 288
+    scenario.settle()
+    scenario.check_status()
+    scenario.resume()
+
+
+def backlogs(scenario):
+    # A drain from P + L = 2,560 to 132, then a longer grid committed inside it, once with
+    # a pause after its first in_sosf. Both must wait for the buffer to empty.
+    rng = random.Random(16)
+    channel = rotating([[0.95, 0.14 + 0.03j], [-0.1 + 0.05j, 0.9]], 7500)
+    tiny = make_config(128, 4, code_log2=1, code_x=0, code_y=1)
+    later = make_config(192, 64, first=124, code_log2=2, code_x=0, code_y=1)
+    backlog(scenario, rng, channel, tiny, later, 30, (0, 576), {0}, pause=True)
+    later = make_config(192, 8, code_log2=2, code_x=0, code_y=1)
+    backlog(scenario, rng, channel, tiny, later, 30, (0, 288, 576), {0, 288})
+
+    # Disabled at the in_sosf with 512 beats to leave, then enabled at once
+    off = make_config(2048, 512, code_log2=2, code_x=0, code_y=1, enable=0)
+    enabled = make_config(128, 4, code_log2=2, code_x=0, code_y=1)
+    backlog(scenario, rng, channel, off, enabled, 30, (0, 288, 576), {0, 288})
+    enabled = make_config(128, 64, code_log2=2, code_x=0, code_y=1)
+    backlog(scenario, rng, channel, off, enabled, 120, (0, 576), {0}, pause=True)
+    fresh_compute(scenario, rng, 1900)
+
+
+def snapshot_sweep(scenario, steps=200, step_ps=500, first_ps=0):
+    # rst_n for 4 hclk cycles, placed from the edge that ends a SNAPSHOT write's data phase
+    # to 8 hclk cycles after it, with the input stopped so that the new snapshot equals
+    # the previous one. Every outcome must leave the registers as they were.
+    rng = random.Random(15)
+    fresh_compute(scenario, rng, 2700)
+    cfg = make_config(128, 8, code_log2=3, code_x=2, code_y=5)
+    stream = symbols(cfg, 34, 1024, fixed([[0.9, 0.15 + 0.1j], [-0.12j, 1.05]]), rng,
+                     superframe=8192)
+    scenario.program(cfg)
+    masks = {INV + 4 * e: 0xFFFF3FFF for e in range(4)}
+    masks.update({EST + 4 * e: 0xFFFFFFFF for e in range(8)})
+    masks.update({FIELDS: 0xFFFFFFFF, SNAP_STATUS: 0xFF})
+    for k in range(steps):
+
+        # Commit, which also clears LOST, and two completed fields
+        scenario.write(COMMIT, 0x1001)
+        scenario.poll(STATUS, ST_COMMIT_BUSY, 0)
+        scenario.bus_idle(2)
+        scenario.wait_bus(scenario.bus_mark())
+        scenario.commit_model()
+        scenario.send(stream)
+        scenario.wait_stream(scenario.stream_mark())
+        scenario.bus_idle(20)
+
+        # The snapshot to keep, then the one that rst_n meets
+        values = scenario.snapshot_values()
+        scenario.write(SNAPSHOT, 1)
+        scenario.poll(STATUS, ST_SNAP_BUSY, 0)
+        scenario.read(INV, values[INV], masks[INV], chain=True)
+        scenario.read(FIELDS, values[FIELDS])
+        scenario.sweep(0, first_ps + k * step_ps, address=SNAPSHOT)
+        scenario.wait_reset(0, scenario.rst_count)
+        scenario.new_epoch()
+
+        # rst_n empties the buffer, so the next in_sosf need not keep the spacing
+        scenario.last_sosf = None
+        scenario.outcome(3)
+        for address, mask in masks.items():
+            scenario.read(address, values[address], mask, chain=address != SNAP_STATUS)
+
+
 # ---------------------------------------------------------------------------
 # Scenarios
 # ---------------------------------------------------------------------------
@@ -622,6 +839,7 @@ def grid():
     scenario = Scenario("grid", sosf_spacing=True)
     rng = random.Random(3)
     start(scenario)
+    held_head(scenario)
     cfg = make_config(128, 32, first=16, code_log2=3, code_x=1, code_y=6)
     scenario.commit(cfg)
     H = [[1.0, 0.2j], [-0.15, 0.9]]
@@ -792,6 +1010,7 @@ def resets():
     scenario.check_status()
     scenario.check_snapshot()
     scenario.resume()
+    snapshot_sweep(scenario)
     scenario.finish()
 
 
@@ -1017,6 +1236,7 @@ def commit():
     scenario.check_status()
     scenario.check_snapshot()
     scenario.resume()
+    pending_drain(scenario)
     scenario.finish()
 
 
@@ -1024,6 +1244,7 @@ def drain():
     scenario = Scenario("drain", sosf_spacing=True)
     rng = random.Random(8)
     start(scenario)
+    backlogs(scenario)
     H = [[0.9, 0.2], [0.05 - 0.1j, 1.0]]
     channel = rotating(H, 7000)
 
@@ -1038,9 +1259,8 @@ def drain():
     scenario.send(rest[:380])
 
     # The buffer still holds about 320 beats, so this in_sosf is only a dropped beat
-    # and the grid waits for the next one after the buffer is empty. The model does not
-    # track the buffer and is given the beat without in_sosf.
-    scenario.beat(True, rest[380][1], 0, model_sosf=False)
+    # and the grid waits for the next one after the buffer is empty
+    scenario.beat(True, rest[380][1], 0, busy=True)
     scenario.send(rest[381:750])
     replacement = copy.copy(short)
     replacement.step_recip = short.step_recip + 999
@@ -1049,7 +1269,8 @@ def drain():
     short = replacement
     scenario.send(symbols(short, 8 * 64 + 10, 1024, channel, rng, superframe=1024))
 
-    # Shorter again, shortest while that drain waits, then disabled while waiting
+    # Shorter again, then the shortest, which starts its grid at once because the buffer
+    # has emptied since the drain began, then disabled
     scenario.settle()
     scenario.check_status()
     scenario.resume()

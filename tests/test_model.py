@@ -299,5 +299,127 @@ class Grid(unittest.TestCase):
         self.assertEqual(block.segments[-1]["step_recip"], shorter.step_recip)
 
 
+# ---------------------------------------------------------------------------
+# Held head and drains
+# ---------------------------------------------------------------------------
+
+class HeldHead(unittest.TestCase):
+
+    def setUp(self):
+        self.cfg = pilot_config(64, period=512, first=256)
+
+    def test_released_at_once(self):
+        stream = make_stream(self.cfg, COUPLED, 80, AMPLITUDE, seed=9)
+        block = Xpic()
+        block.commit(self.cfg)
+        for b, (sosf, lanes) in enumerate(stream[:64]):
+            block.beat(sosf, lanes)
+            self.assertEqual(len(block.out), b + 1)
+            self.assertEqual(block.out[b][0], lanes)
+
+        # one held descriptor, pushed when the first field starts
+        self.assertEqual(block.segments, [])
+        block.beat(*stream[64])
+        self.assertEqual(block.segments, [{"end_beat": 63, "ramped": False, "est_seq": 0,
+                                           "step_recip": 0}])
+        self.assertEqual(len(block.out), 64)
+
+    def test_restart_head(self):
+        block = run(make_stream(self.cfg, COUPLED, 100, AMPLITUDE, seed=10), self.cfg)
+        self.assertEqual((len(block.fields), len(block.out)), (1, 64))
+        restart = make_stream(self.cfg, [[0.9, 0.2j], [0.05, 1.1]], 30, AMPLITUDE, seed=11)
+        for b, (sosf, lanes) in enumerate(restart):
+            block.beat(sosf, lanes)
+            self.assertEqual(len(block.out), 101 + b)
+
+        # the cut segment and the new head both take the first field's inverse
+        w = block.fields[0]["w_eff"]
+        self.assertNotEqual(w, IDENTITY)
+        for b, (_, lanes) in enumerate(restart):
+            self.assertEqual(block.out[100 + b][0], [apply_lane(w, lane) for lane in lanes])
+        self.assertEqual(block.segments[-1], {"end_beat": 99, "ramped": False, "est_seq": 1,
+                                              "step_recip": 0})
+
+
+class Drain(unittest.TestCase):
+
+    def setUp(self):
+        self.cfg = pilot_config(64, period=512, first=64)
+        self.stream = make_stream(self.cfg, COUPLED, 1024, AMPLITUDE, seed=12)
+        self.block = Xpic()
+        self.block.commit(self.cfg)
+        self.send(0, 300)
+
+    def send(self, first, last, busy=False, sosf=True):
+        for b in range(first, last):
+            self.block.beat(sosf and b == first, self.stream[b][1], busy)
+
+    def levels(self):
+        status = self.block.status
+        return status["ACTIVE"], status["PENDING"], status["GAP"]
+
+    def test_pending_through_drain(self):
+        self.block.commit(pilot_config(32, period=256, first=64))
+        self.assertEqual(self.levels(), (True, True, False))
+
+        # the in_sosf that starts the drain sets GAP, and PENDING holds until the grid starts
+        count = self.block.count
+        self.send(300, 400)
+        self.assertEqual(self.levels(), (True, True, True))
+        self.send(400, 500, busy=True)
+        self.assertEqual(self.levels(), (True, True, True))
+        self.assertEqual(self.block.count, count)
+        self.send(500, 600)
+        self.assertEqual(self.levels(), (True, False, True))
+        self.assertEqual(self.block.count, count + 100)
+
+    def test_disabled_in_drain(self):
+        self.block.commit(pilot_config(32, period=256, first=64))
+        self.send(300, 400)
+        self.block.commit(Config())
+        self.send(400, 500, busy=True)
+        self.assertEqual(self.levels(), (False, False, True))
+        self.assertEqual(self.block.mode, "off")
+
+    def test_enable_behind_old_beats(self):
+        self.block.commit(Config())
+        self.send(300, 400)
+        self.assertEqual(self.levels(), (False, False, False))
+
+        # enabled while the ended grid's beats still leave: the switching beat is dropped too
+        self.block.commit(pilot_config(32, period=256, first=64))
+        count = self.block.count
+        self.send(400, 401, busy=True)
+        self.assertEqual(self.levels(), (True, True, True))
+        self.send(401, 500, sosf=False)
+        self.send(500, 600, busy=True)
+        self.assertEqual(self.block.count, count)
+        self.send(600, 700)
+        self.assertEqual(self.levels(), (True, False, True))
+        self.assertEqual(self.block.count, count + 100)
+
+    def test_longer_grid_inside_drain(self):
+        # P + L is not shorter than the draining one, an equal grid included, and the drain
+        # still goes on while the buffer holds old beats
+        shorter = pilot_config(32, period=256, first=64)
+        self.block.commit(shorter)
+        self.send(300, 400)
+        for cfg in (self.cfg, shorter):
+            self.block.commit(cfg)
+            self.send(400, 500, busy=True)
+            self.assertEqual((self.block.mode, self.block.active), ("drain", cfg))
+        self.send(500, 600)
+        self.assertEqual((self.block.mode, self.block.grid.period), ("run", 256))
+
+    def test_shorter_grid_after_drain(self):
+        # Once the buffer has emptied, any enabled configuration starts its grid
+        shorter = pilot_config(32, period=256, first=64)
+        self.block.commit(shorter)
+        self.send(300, 400)
+        self.block.commit(pilot_config(16, period=128, first=0, code_log2=3))
+        self.send(400, 500)
+        self.assertEqual((self.block.mode, self.block.grid.period), ("run", 128))
+
+
 if __name__ == "__main__":
     unittest.main()
