@@ -57,21 +57,21 @@ class Run:
         self.lines = []
         self.valid_rate = 1.0
         self.drain_delay = 24
-        self.drain_age = 0
-        self.drain_empty = False
+        self.drain_age = None
+        self.drain_empty = True
         self.sosf_hold = 0
         self.take = None
         self.params_due = None
         self.stats = {"cycles": 0, "accepted": 0, "segments": 0, "ramped": 0, "sosf": 0,
-                      "gaps": 0, "discards": 0, "masked_sosf": 0}
+                      "gaps": 0, "discards": 0, "busy_sosf": 0}
 
     # Stimulus primitives
 
     def reset(self, cycles=3):
         for _ in range(cycles):
             self.cycle(rst=1)
-        self.drain_age = 0
-        self.drain_empty = False
+        self.drain_age = None
+        self.drain_empty = True
         self.sosf_hold = 0
         self.take = None
         self.params_due = None
@@ -113,12 +113,18 @@ class Run:
         self.sosf_hold = max(0, self.sosf_hold - 1)
 
         # Levels as left by earlier cycles
-        expect = {"active": int(m.active.enable), "pending": int(m.waiting is not None)}
+        expect = {"active": int(m.active.enable),
+                  "pending": int(m.waiting is not None or m.mode == "drain")}
 
-        # The buffer empties some cycles into a drain and stays empty
-        self.drain_age = self.drain_age + 1 if m.mode == "drain" else 0
-        self.drain_empty = (m.mode == "drain"
-                            and (self.drain_empty or self.drain_age > self.drain_delay))
+        # Once a grid ends, its beats leave some cycles later and the buffer
+        # stays empty until a grid runs again. The tracker reads the buffer
+        # only while no grid runs.
+        if m.mode == "run":
+            self.drain_age = None
+            self.drain_empty = False
+        elif self.drain_age is not None:
+            self.drain_age += 1
+            self.drain_empty = self.drain_empty or self.drain_age > self.drain_delay
         empty = int(self.drain_empty)
 
         # Field parameters are checked two cycles after the first beat
@@ -153,19 +159,20 @@ class Run:
     def observe(self, sosf, empty, expect):
         m = self.model
 
-        # The model ends a drain at the next in_sosf and the tracker only once the
-        # buffer is empty, so an earlier in_sosf is hidden from the model.
-        model_sosf = sosf
-        if sosf and m.mode == "drain" and not empty and m.waiting is None:
-            model_sosf = 0
-            self.stats["masked_sosf"] += 1
+        # The model does not track the buffer, so it is told whether the
+        # buffer still holds an ended grid's beats
+        busy = sosf and m.mode != "run" and not empty
+        self.stats["busy_sosf"] += int(busy)
 
         count = m.count
         pushed = len(m.segments)
         before = (m.mode, m.waiting is not None, m.anchor)
-        m.beat(model_sosf, [tuple(self.rng.randint(-600, 600) for _ in range(4))
-                            for _ in range(LANES)])
-        self.classify(before, model_sosf)
+        m.beat(sosf, [tuple(self.rng.randint(-600, 600) for _ in range(4))
+                      for _ in range(LANES)], busy=busy)
+        if before[0] == "run" and m.mode != "run":
+            self.drain_age = 0
+            self.drain_empty = False
+        self.classify(before, sosf)
         accepted = m.count > count
         segments = m.segments[pushed:]
         if len(segments) > 1:
@@ -414,7 +421,7 @@ def drain_commits(run):
     run.drain_delay = 400
     run.beats(196)
     run.beats(20, sosf_at=(0,))
-    # a longer configuration at an in_sosf during the drain starts the grid
+    # a longer configuration at an in_sosf during the drain keeps it going
     run.beats(20)
     run.commit(config(0, 384, 64, 4, 3, 12))
     run.beats(50, sosf_at=(30,))
@@ -451,6 +458,28 @@ def disable(run):
     run.beats(50, sosf_at=(40,))
     run.drain_delay = 24
     run.frames(2, 64)
+
+
+def enable_behind_backlog(run):
+    cfg = config(16, 256, 64, 2, 0, 3)
+    run.commit(cfg)
+    run.idle(12)
+    run.frames(2, 128)
+    run.beats(70)
+    run.commit(replace(cfg, enable=0))
+    run.beats(58)
+    # the old beats leave for 300 cycles after the disable
+    run.drain_delay = 300
+    run.beats(20, sosf_at=(0,))
+    # an enable meanwhile drains, and so does an equal grid inside that drain
+    shorter = config(0, 128, 32, 2, 0, 3)
+    run.commit(shorter)
+    run.beats(60, sosf_at=(30,))
+    run.commit(new_params(run.rng, shorter))
+    run.beats(64, sosf_at=(20,))
+    # the grid starts at the first in_sosf once the buffer is empty
+    run.frames(4, 64)
+    run.drain_delay = 24
 
 
 def discard(run):
@@ -521,7 +550,8 @@ def main():
     run = Run(args.seed)
     directed = (first_enable, zero_offset_half_field, long_code, short_fields, disagree,
                 restart_at_field_start,
-                params_only, lengthen, shorten, drain_commits, disable, discard)
+                params_only, lengthen, shorten, drain_commits, disable, enable_behind_backlog,
+                discard)
     for scenario in directed:
         run.reset()
         run.valid_rate = 1.0
