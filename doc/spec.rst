@@ -278,7 +278,7 @@ does the ``in_sosf`` beat that starts a drain.
 The drain ends when the buffer is empty; the first ``in_sosf`` after that
 starts the grid and is accepted. ``PENDING`` stays set from a commit until
 the configuration takes effect and, when that starts a drain, until the grid
-starts after it.
+starts after it or a disabled configuration takes effect.
 
 A commit captured at a ``clk`` edge can switch at the fourth edge after it
 at the earliest. A commit and a ready switch in one cycle switch the
