@@ -287,6 +287,33 @@ module ahb_tb;
     $display("FAIL at %0t: %s", $time, what);
   endfunction
 
+  // Compute reset release
+  // A reference of the synchronizer's two stages, reset by rst_n: the
+  // compute domain must stay in reset for two clk edges after rst_n rises
+  logic release_stage1  = 1'b0;
+  logic release_stage2  = 1'b0;
+  int   release_count   = 0;
+  int   release_misses  = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_stage1 <= 1'b0;
+      release_stage2 <= 1'b0;
+    end else begin
+      release_stage1 <= 1'b1;
+      release_stage2 <= release_stage1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (compute_rst_n !== release_stage2) begin
+      release_misses++;
+    end
+    if (release_stage1 && !release_stage2) begin
+      release_count++;
+    end
+  end
+
   // Slave response shape
   logic data_active   = 1'b0;
   logic previous_wait = 1'b0;
@@ -1326,6 +1353,10 @@ module ahb_tb;
     test_snapshot();
     test_fabric_reset_mid_handshake();
     test_compute_reset_mid_handshake();
+
+    check(release_count > 1 && release_misses == 0,
+          $sformatf("the compute reset is released two clk edges after rst_n rises (%0d releases, %0d cycles differ)",
+                    release_count, release_misses));
 
     $display("ahb_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
