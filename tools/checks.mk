@@ -237,8 +237,13 @@ unit: $(addprefix $(UNIT)/,$(addsuffix .log,$(UNIT_BENCH)))
 # so sign-off's mutant that holds the positive saturation term of the h11
 # accumulator's imaginary part at 1 survives there. The correlation bench
 # reaches it: the copy must fail with h11's imaginary part (part 1) held on
-# the positive rail.
-unit-mutant: $(UNIT)/corr.vec $(UNIT_COMMON) tests/unit/corr_tb.sv rtl/xpic_corr.sv
+# the positive rail. The compute reset synchronizer holds the compute domain
+# in reset for two clk edges after rst_n rises, when no configuration is
+# active and no port can show it, so sign-off's mutant that bypasses the
+# synchronizer survives there too. The register file bench compares it with
+# a reference of its two stages, and must fail on the bypassed copy.
+unit-mutant: $(UNIT)/corr.vec $(UNIT_COMMON) tests/unit/corr_tb.sv rtl/xpic_corr.sv tests/unit/ahb_tb.sv \
+             $(unit_ahb_rtl)
 	@mkdir -p $(UNIT)/mutant
 	sed -e "s/if (!negative \&\& carry \&\& high ==/if (1'b1 \&\& high ==/" rtl/xpic_corr.sv > $(UNIT)/mutant/xpic_corr.sv
 	! cmp -s rtl/xpic_corr.sv $(UNIT)/mutant/xpic_corr.sv
@@ -247,3 +252,11 @@ unit-mutant: $(UNIT)/corr.vec $(UNIT_COMMON) tests/unit/corr_tb.sv rtl/xpic_corr
 	grep -q '^corr_tb: cycle [0-9]* part 1 got 134217727 expected' $(UNIT)/mutant/corr.log
 	@grep -m 1 'part 1 got' $(UNIT)/mutant/corr.log
 	@echo "the correlation bench caught the held saturation term"
+	sed -e "s/assign rst_out_n = test_mode ? rst_in_n : stage2;/assign rst_out_n = 1'b1 ? rst_in_n : stage2;/" \
+	  rtl/xpic_reset_sync.sv > $(UNIT)/mutant/xpic_reset_sync.sv
+	! cmp -s rtl/xpic_reset_sync.sv $(UNIT)/mutant/xpic_reset_sync.sv
+	! $(SIMULATE) --top ahb_tb $(UNIT_COMMON) rtl/xpic_sync.sv $(UNIT)/mutant/xpic_reset_sync.sv \
+	  rtl/xpic_cdc_handshake.sv rtl/xpic_ahb_regs.sv tests/unit/ahb_tb.sv > $(UNIT)/mutant/ahb.log 2>&1
+	grep -q 'FAIL at .*: the compute reset is released two clk edges after rst_n rises' $(UNIT)/mutant/ahb.log
+	@grep -m 1 'compute reset is released' $(UNIT)/mutant/ahb.log
+	@echo "the register file bench caught the bypassed compute reset synchronizer"
