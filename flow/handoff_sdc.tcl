@@ -32,9 +32,23 @@ read_sdc $sdc
 
 check_setup -verbose > $report
 
-# Two gaps are accepted. rst_n has no input delay, because the crossing
-# bound times it, and inputs that nothing reads end nowhere, so they count as
-# unconstrained endpoints.
+# Three gaps are accepted. rst_n has no input delay, because the crossing
+# bound times it, so the first stage of the fabric domain's rst_n
+# synchronizer, which rst_n alone feeds, counts as an unconstrained endpoint
+# although that bound times it, and so do inputs that nothing reads, since
+# they end nowhere.
+proc bounded_from_rst_n {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  if {[llength $starts] != 1 || [get_full_name [lindex $starts 0]] ne "rst_n"} {
+    return 0
+  }
+  expr {[llength [find_timing_paths -from [get_ports rst_n] -to $pin -path_delay max]] > 0}
+}
+
 proc unread_input {name} {
   set port [get_ports -quiet $name]
   if {[llength $port] != 1 || [get_property $port direction] ne "input"} {
@@ -53,6 +67,7 @@ while {[gets $in line] >= 0} {
   if {$name eq ""} continue
   if {[string match "*missing set_input_delay*" $warning] && $name eq "rst_n"} continue
   if {[string match "*unconstrained endpoints*" $warning] && [unread_input $name]} continue
+  if {[string match "*unconstrained endpoints*" $warning] && [bounded_from_rst_n $name]} continue
   puts "gap: $warning $name"
   incr gaps
 }
