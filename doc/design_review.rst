@@ -108,7 +108,7 @@ R-7     low       Mutants 24 and 98 survived.                     24: the specif
 4.1 Mutant 98
 -------------
 
-Mutant 98 holds the positive saturation term of the h11 accumulator's
+Mutant 98 (97 in the draw of the RTL since commit 5382a6d) holds the positive saturation term of the h11 accumulator's
 imaginary part at 1, which changes the result only within 32,768 of the
 28-bit limit (about 1.34 x 10^8). One beat adds at most 4 x 2,048, so the
 longest supported field of 512 symbols reaches about 2^20, and any field
@@ -129,3 +129,17 @@ saturation term held at 1, and requires it to fail with h11's imaginary
 part held at 134,217,727 where the reference model gives 109,653,727.
 Continuous integration runs it with the seven unit benches (``make
 unit``).
+
+4.2 Mutant 10
+-------------
+
+Since commit 5382a6d the compute reset synchronizer is the only instance of
+``xpic_reset_sync``, and sign-off's draw holds its ``test_mode`` bypass on,
+so that the compute domain leaves reset as ``rst_n`` rises instead of two
+``clk`` edges later. No configuration is active after ``rst_n`` and a
+commit cannot be taken within those two edges, so no port shows the
+difference and the mutant survives the top-level testbench. The register
+file unit bench compares the synchronizer's output in every ``clk`` cycle
+with a reference of its two stages, reset by ``rst_n``, and ``make
+unit-mutant`` requires that bench to fail on a copy with the bypass held
+on (28 releases, 56 cycles differ).

@@ -18,32 +18,17 @@ the AHB-Lite register file. Functions, ports and registers are given in the
 block specification and the interface specification.
 
 The figures measured on a layout in this document come from the layout
-of run 37, built by ``make signoff`` from a clean clone of
-commit 64f508a (the layout of run 36, rebuilt bit for bit, with the new
-Activ fill). Its sign-off verdict was SIGNOFF OPEN: every check passed
-but the kit's density rule for TopMetal2, the chip's layer, which is listed
-as open. ``signoff run --release`` on the same build (run 38) failed on
-that rule alone, so the block is not released. The clock insertion delays
-were measured on the same layout with ``flow/clock_report.tcl`` (``make
+of run 47, built by ``make signoff`` from a clean clone of the RTL of
+commit 5382a6d. Its sign-off verdict was SIGNOFF FAIL on the record check
+alone, because the RTL change moved the count of endpoints under the
+constraints' exceptions from the recorded 6,888 to 4,942, with the kit's
+density rule for TopMetal2, the chip's layer, listed as open. The record
+was renewed on that build (run 47R). The clock insertion delays were
+measured on the same layout with ``flow/clock_report.tcl`` (``make
 clock-report``), and the abstract, Liberty views and parasitics described
-are the hand-off views of the same layout (``make handoff``). Run 39, a
-later ``make signoff`` from a clean clone of commit 9a39260, rebuilt the
-same layout (its DEF byte for byte, its GDS shape for shape) with every
-sign-off figure, timing view, clock report and views check equal to run
-37's, and its ``--release`` (run 40) failed on the same rule alone. Run
-41, ``make signoff`` from a clean clone of commit 218b2e5, built the
-current layout, which adds the TopMetal1 jumper of section 4.1 and is
-otherwise run 39's. It was open on the same rule alone, its figures
-equal those given here at the precision given, and its ``--release``
-(run 42) failed on the same rule alone. Run 44, ``make signoff`` from a
-clean clone of commit 1d4f175, rebuilt run 41's final DEF byte for byte
-with a new metal fill (section 12), and its hand-off views are run 41's
-but the GDS. It was open on the same rule alone, its sign-off figures
-equal run 41's, and its ``--release`` (run 45) failed on the same rule
-alone. Run 46, ``make signoff`` from a clean clone of commit 02e082b,
-rebuilt run 44's layout and GDS byte for byte, with the same verdict,
-figures and hand-off views. Every measured figure will be replaced by that
-of the release run. The outline,
+are the hand-off views of the same layout (``make handoff``). The block is
+not released. Every measured figure will be replaced by that of the
+release run. The outline,
 pins, supply stripes, keep-out, port budgets, reset lengths and scan chains
 are set by the floorplan and grid scripts, the constraints and the
 specifications, and do not change from one run to the next.
@@ -153,17 +138,17 @@ stripes stop at the keep-out's west edge below y = 300 um.
 ---------
 
 The power of one instance on the testbench workload, at the typical corner
-in the functional mode, was measured in sign-off run 37 as given below.
+in the functional mode, was measured in sign-off run 47 as given below.
 Glitch power is not counted.
 
 ===============================  ================
-Figure                           Run 37
+Figure                           Run 47
 ===============================  ================
-Total                            167.0 mW
-SRAMs                            51.0 mW
-Clock network                    21.4 mW
-Current from 1.2 V               139 mA
-Two instances                    334.0 mW
+Total                            169.7 mW
+SRAMs                            50.9 mW
+Clock network                    23.2 mW
+Current from 1.2 V               141 mA
+Two instances                    339.4 mW
 ===============================  ================
 
 4.3 IR-drop budget
@@ -172,15 +157,15 @@ Two instances                    334.0 mW
 The block's share of the static IR-drop budget is 2.5% of the supply for
 each net, counted from its TopMetal1 pins to every cell and macro pin
 inside. The drop of the chip's grid up to those pins is not part of it and
-falls to the chip's own share. Sign-off run 37 computed the static drop at
+falls to the chip's own share. Sign-off run 47 computed the static drop at
 the power of section 4.2 with ideal supplies on the 27 pin shapes of
 ``VDD`` and the 28 of ``VSS``, as given below.
 
 =====  ==========  ================================  ==========================
-Net    Limit       Measured, run 37                  Worst at
+Net    Limit       Measured, run 47                  Worst at
 =====  ==========  ================================  ==========================
-VDD    2.5%        0.309% (3.70 mV)                  x 25.97, y 1,089.13 um
-VSS    2.5%        0.399% (4.78 mV)                  x 1,042.53, y 532.77 um
+VDD    2.5%        0.320% (3.84 mV)                  x 1,028.61, y 862.01 um
+VSS    2.5%        0.386% (4.63 mV)                  x 1,627.16, y 880.95 um
 =====  ==========  ================================  ==========================
 
 5. Clocks
@@ -205,7 +190,7 @@ hclk   12.5 ns     0.375 ns            0.05 ns             40 ns (25 MHz), 0.375
 
 The insertion delay runs from the clock pin of the block to the clock pin of
 each register or SRAM. It was measured with ``flow/clock_report.tcl`` on the
-layout of run 37, in one session for each corner
+layout of run 47, in one session for each corner
 holding that corner's Liberty files alone, with the final stage's
 parasitics (the nominal extraction scaled by 1.12 at the slow corner and by
 0.88 at the fast corner, unscaled at the typical corner) and the functional
@@ -216,23 +201,23 @@ the derates are 0.95 and 1.05. The SRAM lead is the mean register arrival of
 ``clk`` less the SRAM clock pin's arrival. The figures in ns are given below.
 
 =======  ===========================  ===========================  ===========================  ======================
-Corner   clk registers (14,658)       SRAM clock pins (12)         hclk registers (477)         SRAM lead
+Corner   clk registers (14,677)       SRAM clock pins (12)         hclk registers (477)         SRAM lead
          min, mean, max               min, mean, max               min, mean, max               mean (least to most)
 =======  ===========================  ===========================  ===========================  ======================
-slow     2.838, 2.946, 3.103          2.192, 2.198, 2.206          1.037, 1.070, 1.096          0.748 (0.740 to 0.754)
-typical  1.758, 1.836, 1.930          1.359, 1.363, 1.366          0.637, 0.672, 0.684          0.473 (0.470 to 0.477)
-fast     1.176, 1.228, 1.284          0.905, 0.913, 0.918          0.417, 0.446, 0.454          0.315 (0.310 to 0.323)
+slow     2.990, 3.092, 3.225          2.295, 2.327, 2.357          0.974, 0.995, 1.020          0.765 (0.735 to 0.797)
+typical  1.856, 1.916, 1.991          1.407, 1.426, 1.443          0.612, 0.630, 0.645          0.490 (0.473 to 0.509)
+fast     1.229, 1.266, 1.314          0.927, 0.935, 0.941          0.410, 0.424, 0.432          0.331 (0.325 to 0.339)
 =======  ===========================  ===========================  ===========================  ======================
 
-Sign-off run 37 extracts the layout afresh with its own rules and read the
-mean register arrival of ``clk`` as 3.032, 1.924 and 1.314 ns and that of
-``hclk`` as 1.091, 0.695 and 0.469 ns at the slow, typical and fast corners,
+Sign-off run 47 extracts the layout afresh with its own rules and read the
+mean register arrival of ``clk`` as 3.170, 1.998 and 1.347 ns and that of
+``hclk`` as 1.014, 0.653 and 0.450 ns at the slow, typical and fast corners,
 between 2% and 7% later than the table. The hand-off parasitics are the
 final stage's, so the chip's timing will see the figures of the table.
 
-Run 37 also found the clock pin slew at the typical corner at most 56.1 ps
+Run 47 also found the clock pin slew at the typical corner at most 58.7 ps
 (limit 150 ps), and every register that a port launches or captures within
-0.128 ns of its clock's mean arrival (limit 0.5 ns), on all three corners.
+0.090 ns of its clock's mean arrival (limit 0.5 ns), on all three corners.
 
 5.3 Balancing the chip's tree
 -----------------------------
@@ -243,8 +228,8 @@ is part of the block and leads the registers on purpose (block
 specification, section 6.4), so it is no target for the chip. Note that the
 Liberty views give the block's clock tree paths as the earliest and the
 latest sink, and the earliest is an SRAM clock pin (``min_clock_tree_path``
-of ``clk`` 2.13 ns at the slow corner and the smallest input slew, against
-the latest register's 3.04 ns). A tool that balances to the Liberty's
+of ``clk`` 2.20 ns at the slow corner and the smallest input slew, against
+the latest register's 3.09 ns). A tool that balances to the Liberty's
 minimum, or to the middle of minimum and maximum, clocks the block early
 against its registers.
 
@@ -260,7 +245,7 @@ registers on average to the moment the data settles at the block's pin, and
 an output delay of 2.5 ns leaves the chip 2.5 ns from the block's pin to its
 capturing register, both with the chip's registers clocked at that mean
 arrival. At the slow corner, with the mean of section 5.2, an input must
-settle within 2.946 + 2.8 = 5.746 ns after the ``clk`` edge at the block's
+settle within 3.092 + 2.8 = 5.892 ns after the ``clk`` edge at the block's
 pin. The minimum delays of 0 ns mean that an input must not change before
 the mean arrival, and that the chip's register after an output must have
 its hold time covered by the chip's own path. The budgets are given below.
@@ -314,9 +299,9 @@ is in reset is answered with ERROR.
 
 ``hresetn`` drives the fabric registers directly, so the chip must release
 it from a register on ``hclk`` within the input budget of section 6. Its
-removal slack at the fast corner was +0.297 ns in run 37. With
-``test_mode`` high the reset synchronizers are bypassed and both reset pins
-act on every register directly.
+removal slack at the fast corner was +0.106 ns in run 47. With
+``test_mode`` high the compute reset synchronizer is bypassed and both
+reset pins act directly on every register that has a reset.
 
 8. Clock-domain crossings
 =========================
@@ -325,13 +310,15 @@ act on every register directly.
 crossing between them lies inside the block, through two-stage
 synchronizers or on data held still by a handshake, and each is bounded in
 the block's constraints. The crossings are listed below, and sign-off run
-21 passed all 8 items of its crossing check, which judges each of them.
+47 passed all 9 items of its crossing check, which judges each of them.
 
 ====================================  ============  ===============================================
 Crossing                              Kind          Scheme
 ====================================  ============  ===============================================
-``rst_n``                             reset         two-stage reset synchronizer in each domain
-``hresetn`` into the compute domain   reset         two-stage reset synchronizer
+``rst_n`` into the compute domain     reset         asynchronous assertion, release through a
+                                                    two-stage reset synchronizer
+``rst_n`` into the fabric domain      synchronizer  two stages, taken as data
+``hresetn`` into the compute domain   synchronizer  two stages, taken as data
 Commit and snapshot handshakes        synchronizer  request and acknowledge, two stages each way
 Compute status levels                 synchronizer  two stages for each bit
 Shadow configuration and commit flag  qualified     held still while the commit handshake is busy,
@@ -356,7 +343,7 @@ between the two clocks removes the bounds of the crossings.
 9.1 Scan chains
 ---------------
 
-The block holds 16 full-scan chains of 15,135 flops in all, stitched by
+The block holds 16 full-scan chains of 15,154 flops in all, stitched by
 location after placement. Chains 0 to 14 hold the ``clk`` registers and
 chain 15 the ``hclk`` registers. They shift at 25 MHz on both clocks, and
 the shift mode's constraints declare the two clocks at 40 ns with one
@@ -365,14 +352,14 @@ waveform, so one test clock may drive both. The chains are listed below.
 ===========  =====  ==========  ============================
 Chains       Clock  Flops       Pins
 ===========  =====  ==========  ============================
-0 to 14      clk    977 or 978  ``scan_in[k]``, ``scan_out[k]``
+0 to 14      clk    978 or 979  ``scan_in[k]``, ``scan_out[k]``
 15           hclk   477         ``scan_in[15]``, ``scan_out[15]``
 ===========  =====  ==========  ============================
 
 The first and last flop of every chain is clocked without a clock gate, the
 last flop has a reset, and no chain ends on the first stage of a
-synchronizer. Sign-off run 37 met the shift mode's setup by 15.184 ns at
-the slow corner and its hold by 0.079 ns at the fast corner, and the
+synchronizer. Sign-off run 47 met the shift mode's setup by 20.850 ns at
+the slow corner and its hold by 0.093 ns at the fast corner, and the
 project's scan check shifted through all 16 chains of the final netlist.
 
 9.2 Test-mode pins
@@ -387,9 +374,9 @@ Pin            Function when high                                  Functional
 =============  ==================================================  ==========
 ``scan_en``    every flop loads from its chain, and every clock    0
                gate is enabled
-``test_mode``  the reset synchronizers are bypassed, so the reset  0
-               pins act on every register, and the SRAMs are
-               disabled
+``test_mode``  the compute reset synchronizer is bypassed, so the  0
+               reset pins act on every register that has a
+               reset, and the SRAMs are disabled
 =============  ==================================================  ==========
 
 Sign-off covers the functional and the shift modes only. Capture with
@@ -470,14 +457,14 @@ below.
   Liberty at each corner, among them the clock-to-output of 5.3 ns of the
   6.25 ns period at the slow corner.
 * The kit's extra DRC rules are left out of the sign-off runs. Run alone
-  on run 44's GDS, the current layout and fill (run 46X), the kit's 862
-  main and extra rules found no marker. The GDS
-  carries the block's own fill (datatype 22) inside the
+  on run 44's GDS, the layout and fill before run 47 (run 46X), the kit's
+  862 main and extra rules found no marker; on run 47's GDS see run
+  record 47. The GDS carries the block's own fill (datatype 22) inside the
   outline and outside the keep-out: Activ fill clear of every cell and
   macro, and metal fill on Metal1 to TopMetal1, with nothing on
-  TopMetal2. The kit's density rules are run on it and, in run 44, pass
-  on every layer (Activ at 37.47%, 34.94% from the cells alone; Metal2,
-  the closest, at 35.61% against 35%) but TopMetal2,
+  TopMetal2. The kit's density rules are run on it and, in run 47, pass
+  on every layer (Activ at 37.6%, 35.0% from the cells alone; Metal2,
+  the closest, at 35.7% against 35%) but TopMetal2,
   whose global density of 25% the block cannot meet since the layer is
   the chip's. The chip's fill must keep out of the block and its keep-out,
   and the chip's own density rules judge the whole die, TopMetal2 included.
@@ -485,20 +472,20 @@ below.
   keeps a wider distance, layer by layer as the density rules allow, from
   the wires of the clock nets and of the worst path into each endpoint
   with less than 0.6 ns of setup slack at the slow corner (Metal1 to
-  TopMetal1 at 44.9%, 35.6%, 36.2%, 40.9%, 43.9% and 33.8%, as the fill
+  TopMetal1 at 44.9%, 35.7%, 36.2%, 41.8%, 46.2% and 34.1%, as the fill
   script measures them). With every fill box counted as grounded metal,
   which bounds the fill's capacitance from above, the final database's
-  nominal wire capacitance rises by 10.4% and, in the flow's timing, setup
-  at the slow corner goes from +0.200 to +0.178 ns and hold at the fast
-  corner from +0.030 to +0.053 ns, and the mean ``clk`` arrival at the slow
-  corner moves from 2.945 to 2.968 ns (the fill timing check of run 44,
-  run record 43). A fill that keeps only the kit's distances, as that of
-  run 41 did, took setup to -0.093 ns.
-* The static drop of section 4.3 is computed without the fill. With the
-  fill as grounded metal, the block's power rises to 169.5 mW and the
-  ``VDD`` drop to 0.319% (probe 46I, run record 46); the drop on ``VSS``
-  with the fill's power was not measured, and scaled as ``VDD``'s it is
-  about 0.41%. The fill joins nothing of the grid.
+  nominal wire capacitance rises by 10.9% and, in the flow's timing, setup
+  at the slow corner goes from +0.153 to +0.047 ns and hold at the fast
+  corner from +0.069 to +0.074 ns, and the mean ``clk`` arrival at the slow
+  corner moves from 3.091 to 3.121 ns (the fill timing check of run 47,
+  run record 47). A fill that keeps only the kit's distances took setup to
+  -0.193 ns on the same layout.
+* The static drop of section 4.3 is computed without the fill. On the
+  layout of runs 41 to 46, with the fill as grounded metal, the block's
+  power rose by 1.5% and the ``VDD`` drop from 0.309% to 0.319% (probe
+  46I, run record 46); the drop with the fill was not measured on the
+  current layout. The fill joins nothing of the grid.
 * The Liberty views are for the slow and fast corners only. They are
   written without the ports' driving cells, and they leave out path
   exceptions given with ``-through`` or ``-to``, so they can be tighter
@@ -507,7 +494,7 @@ below.
   derates, so the chip's own derate must apply to them. The reset inputs'
   arcs are not compared with flat timing.
 * Glitch power is not counted in section 4.2.
-* The sign-off comparison with the RTL rests 3,765 of 48,232 compare points
+* The sign-off comparison with the RTL rests 3,767 of 48,289 compare points
   on random runs.
 
 13. Hand-off views
@@ -536,9 +523,9 @@ symbol ports, the AHB-Lite ports and the clock-to-output with flat timing on
 the final database, one corner to a session with its SPEF read. The
 tolerance is 20 ps or 3% of the flat time, whichever is larger, which is
 about one small buffer at the fast corner and keeps a view's error well
-inside the chip's 5% derate. On run 37's layout the largest difference was
-on the setup arcs of ``ahb_haddr`` (13.0 ps or 2.6% slow, 8.2 ps fast, the
-view later than flat timing), and every other group was within 8.7 ps slow
-and 6.0 ps fast. Setup and hold in the views carry the block's
+inside the chip's 5% derate. On run 47's layout the largest difference was
+on the setup arcs of ``ahb_haddr`` (9.8 ps or 1.4% slow, 7.9 ps fast, the
+view later than flat timing), and every other group was within 4.6 ps slow
+and 3.9 ps fast. Setup and hold in the views carry the block's
 derates but not clock uncertainty, which the chip adds.
 

@@ -87,6 +87,8 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 46X  130,181             drc      +0.214     0          +0.079  0         0      2,436,197        drc only, PASS
 46J  130,181             ir       +0.214     0          +0.079  0         0      2,436,197        --only, 3 passed
 46   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, OPEN, TM2.c
+47   129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        clean clone, FAIL, record
+47R  129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        --record, PARTIAL
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -178,8 +180,7 @@ database. Run 36D is sign-off's ``drc`` alone on run 34's build. Run 36 is
 36Y's layout bit for bit and failed on the kit's global Activ density rule
 (AFil.g) with TM2.c open. Run 37 is ``make signoff`` from a clean clone of
 commit 64f508a, with Activ fill, on the same layout, and run 38
-``--release`` on run 37's build (``36_overflow_count_and_activ_fill.rst``). The routed picture ``xpic_routed.png`` was made by ``make routed-picture``
-from run 36's final DEF, which run 37 rebuilt bit for bit.
+``--release`` on run 37's build (``36_overflow_count_and_activ_fill.rst``).
 Runs 36 to 38 give sign-off's figures, 36Y its routed stage's. Run 39 is
 ``make signoff`` from a clean clone of commit 9a39260, which rebuilt run
 37's layout (its DEF byte for byte), and run 40 ``--release`` on run 39's
@@ -209,3 +210,12 @@ and on a net of its own (46J), from scratch configurations that were not
 committed; and run 46 is ``make signoff`` from a clean clone of commit
 02e082b, which rebuilt run 44's layout and GDS byte for byte
 (``46_ci_space_and_extra_rules.rst``).
+
+Run 47 is the layout of the RTL of commit 5382a6d, which mends five
+defects of the earlier RTL: ``make final views gds`` from a clean clone
+of commit 06997f6, then ``make signoff`` in the same clone brought to
+commit 98ce280, which changes no input of a layout stage. It failed the
+record check on the excepted endpoints alone, with TM2.c open, and run
+47R is ``--record`` on its build (``47_rtl_defects_and_new_layout.rst``).
+The routed picture ``xpic_routed.png`` was made by ``make routed-picture``
+from run 47's final DEF.
