@@ -23,7 +23,10 @@ commit 5382a6d. Its sign-off verdict was SIGNOFF FAIL on the record check
 alone, because the RTL change moved the count of endpoints under the
 constraints' exceptions from the recorded 6,888 to 4,942, with the kit's
 density rule for TopMetal2, the chip's layer, listed as open. The record
-was renewed on that build (run 47R). The clock insertion delays were
+was renewed on that build (run 47R), and run 48, ``make signoff`` from a
+clean clone of commit 1873e4c, rebuilt the same layout and GDS byte for
+byte with the same figures and a verdict of SIGNOFF OPEN: every check
+passed but that density rule. The clock insertion delays were
 measured on the same layout with ``flow/clock_report.tcl`` (``make
 clock-report``), and the abstract, Liberty views and parasitics described
 are the hand-off views of the same layout (``make handoff``). The block is

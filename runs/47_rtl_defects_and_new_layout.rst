@@ -14,15 +14,18 @@ Run 47: five RTL defects mended, a new layout and its sign-off
   specifications, the testbench and model, and the unit benches (section
   2).
 * Continuous integration (``.ci/run``) from a clean clone of commit
-  98ce280 with an empty HOME (section 6).
+  98ce280 with an empty HOME (section 7).
 * Run 47: ``make final views gds`` from a clean clone of commit 06997f6
   with an empty build folder, then, in the same clone brought to commit
-  98ce280, ``make signoff``, ``make handoff``, ``make check-views``,
-  ``make clock-report`` and ``make routed-picture`` (sections 3 to 5).
-  Commits 06997f6 to 98ce280 change no input of a layout stage (RTL,
-  constraints, flow scripts and settings), so no stage was redone.
+  98ce280, ``make signoff``, then ``make handoff``, ``make check-views``,
+  ``make clock-report`` and ``make routed-picture`` with the hand-off
+  constraints' read of commit 76d209f (sections 3, 4 and 6). Commits
+  06997f6 to 98ce280 change no input of a layout stage (RTL, constraints,
+  flow scripts and settings), so no stage was redone.
 * Run 47R: the sign-off command with ``--record`` on run 47's build
   (section 4).
+* Run 48: ``make signoff`` from a clean clone of commit 1873e4c, which
+  carries the renewed record, with an empty build folder (section 5).
 
 All of it ran under signoff 1.6d, with six layout threads and ``-j 8``.
 
@@ -112,6 +115,9 @@ Hold with the fill as metal         +0.053 ns       +0.074 ns
 ==================================  ==============  ==============
 
 The routed stage had one capacitance violation, which the ECO mended. The
+grid joined the column gap's short TopMetal1 piece of ``VSS`` to a stripe,
+as in runs 41 to 46; that jumper and the ECO are steps of every build, so
+no script or patch of an earlier layout is left unused. The
 worst path at the routed stage runs from an SRAM's read data to the
 prefetch word, as before. The fill drew Activ to 37.6% (35.0% from the
 cells) and Metal2, the closest, to 35.7% against 35%.
@@ -178,7 +184,27 @@ Figure                     Run 36R       Run 47R
 ``excepted_endpoints``     6888          4942
 =========================  ============  ============
 
-5. The project's own checks
+5. Run 48: make signoff from a clean clone
+==========================================
+
+``make signoff`` from a clean clone of commit 1873e4c with an empty build
+folder took 2,895 s. It rebuilt run 47's layout byte for byte (synthesized
+netlist 784b9209c118, routed DEF 1faa4094e709, final DEF 6b865fa381ab,
+final netlist ef6d30a46aed, GDS d01c342bb9ef), and every sign-off figure
+equals run 47's. The verdict was::
+
+    SIGNOFF OPEN xpic (not signed off): 28 passed; open: drc;
+    not applicable: lock, frozen, rebuilt, levels, faults
+
+    PASS  record       18 of 18 items passed, 0 s
+    OPEN  drc          3 of 4 items passed, 1831 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2
+            density [%]: 25.00.' at (1355.04, 903.42) in xpic [open: tool: ...]
+
+Its own checks passed with run 47's figures, and the target then failed
+with "sign-off verdict is not SIGNOFF PASS", as it must.
+
+6. The project's own checks
 ===========================
 
 Every own check of ``make signoff`` passed on run 47's build: the
@@ -204,7 +230,7 @@ clock-report`` gave a mean ``clk`` register arrival of 3.092, 1.916 and
 1.266 ns at the slow, typical and fast corners, with the SRAM branch
 leading it by 0.765, 0.490 and 0.331 ns.
 
-6. Continuous integration
+7. Continuous integration
 =========================
 
 ``.ci/run`` from a clean clone of commit 98ce280 with an empty HOME passed
@@ -213,7 +239,7 @@ checks (two survivors, section 2), placement, early sign-off, the
 floorplan and route checks with their broken inputs refused, the route
 (+0.153 ns) and the layout netlist's equivalence with the RTL.
 
-7. Not done or unchecked
+8. Not done or unchecked
 ========================
 
 * The testbench holds a held beat to the 40-cycle deadline, not to the 10

@@ -89,6 +89,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 46   130,181             signoff  +0.214     0          +0.079  0         0      2,436,197        clean clone, OPEN, TM2.c
 47   129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        clean clone, FAIL, record
 47R  129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        --record, PARTIAL
+48   129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        clean clone, OPEN, TM2.c
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -216,6 +217,8 @@ defects of the earlier RTL: ``make final views gds`` from a clean clone
 of commit 06997f6, then ``make signoff`` in the same clone brought to
 commit 98ce280, which changes no input of a layout stage. It failed the
 record check on the excepted endpoints alone, with TM2.c open, and run
-47R is ``--record`` on its build (``47_rtl_defects_and_new_layout.rst``).
+47R is ``--record`` on its build. Run 48 is ``make signoff`` from a clean
+clone of commit 1873e4c, which carries the renewed record and rebuilt run
+47's layout and GDS byte for byte (``47_rtl_defects_and_new_layout.rst``).
 The routed picture ``xpic_routed.png`` was made by ``make routed-picture``
 from run 47's final DEF.
