@@ -26,7 +26,8 @@ density rule for TopMetal2, the chip's layer, listed as open. The record
 was renewed on that build (run 47R), and run 48, ``make signoff`` from a
 clean clone of commit 1873e4c, rebuilt the same layout and GDS byte for
 byte with the same figures and a verdict of SIGNOFF OPEN: every check
-passed but that density rule. The clock insertion delays were
+passed but that density rule, and ``signoff run --release`` on run 48's
+build (run 49) failed on that rule alone. The clock insertion delays were
 measured on the same layout with ``flow/clock_report.tcl`` (``make
 clock-report``), and the abstract, Liberty views and parasitics described
 are the hand-off views of the same layout (``make handoff``). The block is

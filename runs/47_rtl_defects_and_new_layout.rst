@@ -25,7 +25,9 @@ Run 47: five RTL defects mended, a new layout and its sign-off
 * Run 47R: the sign-off command with ``--record`` on run 47's build
   (section 4).
 * Run 48: ``make signoff`` from a clean clone of commit 1873e4c, which
-  carries the renewed record, with an empty build folder (section 5).
+  carries the renewed record, with an empty build folder, and run 49,
+  ``signoff run signoff/xpic.toml --release -j 8`` on run 48's build
+  (section 5).
 
 All of it ran under signoff 1.6d, with six layout threads and ``-j 8``.
 
@@ -203,6 +205,12 @@ equals run 47's. The verdict was::
 
 Its own checks passed with run 47's figures, and the target then failed
 with "sign-off verdict is not SIGNOFF PASS", as it must.
+
+Run 49, ``--release`` on run 48's build, took 1,942 s and failed on TM2.c
+alone, since the release bars let nothing stay open::
+
+    SIGNOFF FAIL xpic (not signed off): 28 passed; failed: drc;
+    not applicable: lock, frozen, rebuilt, levels, faults
 
 6. The project's own checks
 ===========================

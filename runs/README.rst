@@ -90,6 +90,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 47   129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        clean clone, FAIL, record
 47R  129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        --record, PARTIAL
 48   129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        clean clone, OPEN, TM2.c
+49   129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        --release, FAIL, TM2.c
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -219,6 +220,7 @@ commit 98ce280, which changes no input of a layout stage. It failed the
 record check on the excepted endpoints alone, with TM2.c open, and run
 47R is ``--record`` on its build. Run 48 is ``make signoff`` from a clean
 clone of commit 1873e4c, which carries the renewed record and rebuilt run
-47's layout and GDS byte for byte (``47_rtl_defects_and_new_layout.rst``).
+47's layout and GDS byte for byte, and run 49 ``--release`` on run 48's
+build (``47_rtl_defects_and_new_layout.rst``).
 The routed picture ``xpic_routed.png`` was made by ``make routed-picture``
 from run 47's final DEF.
