@@ -245,7 +245,9 @@ leading it by 0.765, 0.490 and 0.331 ns.
 in 891 s, with the command's lock, design, bench, coverage and mutants
 checks (two survivors, section 2), placement, early sign-off, the
 floorplan and route checks with their broken inputs refused, the route
-(+0.153 ns) and the layout netlist's equivalence with the RTL.
+(+0.153 ns) and the layout netlist's equivalence with the RTL. From a
+clean clone of commit 3801294, which adds the records and the hand-off
+constraints' read, it passed again in 806 s.
 
 8. Not done or unchecked
 ========================
