@@ -28,6 +28,9 @@ Run 47: five RTL defects mended, a new layout and its sign-off
   carries the renewed record, with an empty build folder, and run 49,
   ``signoff run signoff/xpic.toml --release -j 8`` on run 48's build
   (section 5).
+* Run 47X: sign-off's ``drc`` with the kit's extra rules and without the
+  density rules, from a scratch configuration outside the repository, on
+  run 47's build (section 8).
 
 All of it ran under signoff 1.6d, with six layout threads and ``-j 8``.
 
@@ -249,8 +252,26 @@ floorplan and route checks with their broken inputs refused, the route
 clean clone of commit 3801294, which adds the records and the hand-off
 constraints' read, it passed again in 806 s.
 
-8. Not done or unchecked
+8. Run 47X: the extra rules on run 47's GDS
+===========================================
+
+The first attempt ran with ``-j 8`` beside runs 48 and 49. The main parts
+(front, back, wells) and extra parts 1 to 5 completed with no marker
+(616 to 1,876 s each), but the kernel's out-of-memory killer ended extra
+part 0, the longest (7,384 s on run 44's GDS, record 46), after 4,034 s::
+
+    ERROR drc          2 of 3 items passed, 4034 s
+            error run: klayout exited with -9: ...
+    Out of memory: Killed process 7295 (klayout.bin) ... oom_score_adj:1000
+
+The second attempt, alone with ``-j 2``, ran the extra rules as one part
+on one thread. It was stopped unfinished after an hour at landing time,
+with no result. Extra part 0 is therefore unchecked on the current GDS.
+
+9. Not done or unchecked
 ========================
+
+* Extra part 0 of the kit's DRC rules on run 47's GDS (section 8).
 
 * The testbench holds a held beat to the 40-cycle deadline, not to the 10
   and 5 cycles that the block specification states beside it. Those come

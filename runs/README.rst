@@ -91,6 +91,7 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 47R  129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        --record, PARTIAL
 48   129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        clean clone, OPEN, TM2.c
 49   129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        --release, FAIL, TM2.c
+47X  129,907 (new)       drc      +0.095     0          +0.093  0         0      2,453,312        drc only, ERROR, killed
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -221,6 +222,8 @@ record check on the excepted endpoints alone, with TM2.c open, and run
 47R is ``--record`` on its build. Run 48 is ``make signoff`` from a clean
 clone of commit 1873e4c, which carries the renewed record and rebuilt run
 47's layout and GDS byte for byte, and run 49 ``--release`` on run 48's
-build (``47_rtl_defects_and_new_layout.rst``).
+build, and run 47X sign-off's ``drc`` with the kit's extra rules on run
+47's GDS, whose longest part was killed for lack of memory
+(``47_rtl_defects_and_new_layout.rst``).
 The routed picture ``xpic_routed.png`` was made by ``make routed-picture``
 from run 47's final DEF.
