@@ -322,12 +322,13 @@ margin for timing fixes.
 
 A held beat leaves by 40 cycles after the edge that samples the beat that
 releases it, or by one cycle after the deadline of the beat before it,
-whichever is later. A beat of the held segment before a grid's first field
+whichever is later. Each grid start while earlier beats wait adds 5 cycles
+to the deadlines of those beats and of all later ones. A beat of the held segment before a grid's first field
 releases itself, and any other held beat is released by the beat that ends
 its segment (the ``in_sosf`` of a restart or a switch). On an otherwise
-empty buffer a beat that releases itself leaves 10 cycles after its sampling
-edge, and behind earlier beats it leaves at most 5 cycles after the beat
-before it.
+empty buffer a beat that releases itself leaves 10 or 11 cycles after its
+sampling edge when it starts the grid and 6 cycles after it otherwise, and
+behind earlier beats it leaves at most 5 cycles after the beat before it.
 
 4. Delay buffer
 ===============
