@@ -457,10 +457,16 @@ module xpic
   // Compute status and snapshot
   // =========================================================================
 
+  // Identity, the matrix inversion's effective inverse after rst_n:
+  // W11.re and W22.re (elements 0 and 6) at 1.0
+  localparam logic [8*W_W-1:0] INV_W_RESET =
+    {{W_W{1'b0}}, W_W'(2048), {5*W_W{1'b0}}, W_W'(2048)};
+
   logic [3:0]       sticky;
   logic [3:0]       sticky_event;
   logic [3:0]       sticky_clear;
   logic [8*H_W-1:0] last_h;
+  logic [8*W_W-1:0] last_w;
   logic [31:0]      field_count;
   logic             snap_clk;
   logic             last_h_clk;
@@ -497,11 +503,16 @@ module xpic
     .gclk        (last_h_clk)
   );
 
+  // The inverse is copied at the edge that counts its field and copies its
+  // estimate, since the matrix inversion drives it one cycle earlier, in the
+  // cycle in which done is high. A snapshot then takes all three of one field.
   always_ff @(posedge last_h_clk or negedge compute_rst_n) begin
     if (!compute_rst_n) begin
       last_h <= '0;
+      last_w <= INV_W_RESET;
     end else begin
       last_h <= inv_h;
+      last_w <= inv_w;
     end
   end
 
@@ -517,7 +528,7 @@ module xpic
 
   always_ff @(posedge snap_clk) begin
     snap_h      <= last_h;
-    snap_w      <= inv_w;
+    snap_w      <= last_w;
     snap_fields <= field_count;
     snap_status <= {2'b00, status_compute};
   end
