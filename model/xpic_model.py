@@ -289,6 +289,16 @@ class Xpic:
         self.status["ACTIVE"] = bool(self.active.enable)
         self.status["PENDING"] = self.waiting is not None or self.mode == "drain"
 
+    # Snapshot values by field count
+
+    # Entry n holds EST_H, the effective INV_W and the sticky FLOOR bit as
+    # field n left them, and entry 0 those of rst_n. A FLOOR clear after
+    # field n is not in the table.
+    def snapshot_table(self):
+        table = [([0] * 8, list(IDENTITY), False)]
+        table += [(field["h"], field["w_eff"], field["floor"]) for field in self.fields]
+        return table
+
     # Input beat
 
     # The model does not track the buffer. Outside a running grid, busy tells
@@ -387,10 +397,11 @@ class Xpic:
         acc = correlate(self.field_beats, self.grid)
         h, w_eff, below = invert(acc, params.gain_mant, params.gain_shift,
                                  params.floor_mant, params.floor_exp, self.history[-1])
-        self.fields.append({"h": h, "w_eff": w_eff, "below": below})
-        self.history.append(w_eff)
         if below:
             self.status["FLOOR"] = True
+        self.fields.append({"h": h, "w_eff": w_eff, "below": below,
+                            "floor": self.status["FLOOR"]})
+        self.history.append(w_eff)
 
         # ramped segment of the previous field
         if self.previous_params is not None:

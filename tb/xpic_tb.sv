@@ -16,6 +16,7 @@ module xpic_tb;
   localparam int  STREAM_DEPTH       = 65536;
   localparam int  BUS_DEPTH          = 8192;
   localparam int  EXPECT_DEPTH       = 65536;
+  localparam int  FIELD_DEPTH        = 4096;
   localparam int  EPOCH_DEPTH        = 256;
   localparam int  VARIANTS           = 4;
   localparam int  CHAIN_DEPTH        = 64;
@@ -64,6 +65,7 @@ module xpic_tb;
   localparam int B_NOSEL      = 13;
   localparam int B_SWEEP      = 14;
   localparam int B_END        = 15;
+  localparam int B_FIELDS     = 16;
 
   // Expected records and beat flags
   localparam int E_EPOCH    = 1;
@@ -79,6 +81,8 @@ module xpic_tb;
   localparam logic [11:0] A_STATUS   = 12'h034;
   localparam logic [11:0] A_IRQ_EN   = 12'h038;
   localparam logic [11:0] A_SNAPSHOT = 12'h03C;
+  localparam logic [11:0] A_EST_H11  = 12'h040;
+  localparam int SNAP_REGISTERS = 14;
   localparam int ST_DISCARD     = 2;
   localparam int ST_ACTIVE      = 4;
   localparam int ST_PENDING     = 5;
@@ -191,12 +195,19 @@ module xpic_tb;
   logic [127:0] bus_mem    [BUS_DEPTH];
   logic [255:0] expect_mem [EXPECT_DEPTH];
 
+  // Field table: FLOOR in bit 272, INV_W parts in 271:160 (14 bits each) and
+  // EST_H parts in 159:0 (20 bits each), in register order. Word 0 holds the
+  // number of entries.
+  logic [287:0] field_mem  [FIELD_DEPTH];
+
   int  epoch_total = 0;
   int  epoch_variants [EPOCH_DEPTH];
   int  variant_first  [EPOCH_DEPTH][VARIANTS];
   int  variant_count  [EPOCH_DEPTH][VARIANTS];
   int  watchdog_cycles = 100000;
   bit  throughput_run  = 1'b0;
+  bit  field_table     = 1'b0;
+  int  field_total     = 0;
   bit  loaded          = 1'b0;
 
   initial begin
@@ -215,6 +226,16 @@ module xpic_tb;
     throughput_run  = stream_mem[0][224];
     test_mode       = stream_mem[0][225];
     watchdog_cycles = int'(stream_mem[0][223:192]);
+    field_table     = stream_mem[0][226];
+
+    if (field_table) begin
+      $readmemh({"tests/cases/", test_name, "_fields.hex"}, field_mem);
+      field_total = int'(field_mem[0][31:0]);
+      if ($isunknown(field_mem[0]) || field_total < 1 || field_total >= FIELD_DEPTH) begin
+        $display("BENCH FAIL field table of test %s is missing or unreadable", test_name);
+        $finish;
+      end
+    end
 
     // Epoch and variant tables of the expected beats
     index = 0;
@@ -272,6 +293,12 @@ module xpic_tb;
   int  late_missed     = 0;
   int  stale_beats     = 0;
 
+  // Snapshots checked against the field table
+  int  field_checks    = 0;
+  int  field_mixed     = 0;
+  int  field_low       = NEVER;
+  int  field_high      = -1;
+
   // Test mode lanes that left with other data, per macro (LANES per beat of a word)
   bit  stale_macro [3 * LANES];
 
@@ -314,6 +341,9 @@ module xpic_tb;
     if (snap_lost_count > 0 && snap_kept_count > 0)
       $display("snapshot sweep: lost up to %0d ps, completed from %0d ps", snap_lost_last,
                snap_kept_first);
+    if (field_checks > 0)
+      $display("field table: %0d snapshots, FIELDS %0d to %0d, %0d with the next field's inverse",
+               field_checks, field_low, field_high, field_mixed);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", failures);
     $finish(0);
@@ -912,6 +942,110 @@ module xpic_tb;
     end
   endtask
 
+  // Snapshot registers against the field table
+  // Fields complete while the snapshots are taken, so the registers cannot be
+  // predicted. Each snapshot must instead hold the table entry of the field
+  // that its FIELDS names, in every register.
+  int field_first    = -1;
+  int field_previous = -1;
+
+  string snap_names [SNAP_REGISTERS] = '{
+    "EST_H11", "EST_H11I", "EST_H12", "EST_H12I", "EST_H21", "EST_H21I", "EST_H22", "EST_H22I",
+    "INV_W11", "INV_W12", "INV_W21", "INV_W22", "FIELDS", "SNAP_STATUS"};
+
+  function automatic logic [31:0] table_word(input logic [287:0] entry, input int k);
+    logic [19:0] h;
+    logic [13:0] re;
+    logic [13:0] im;
+
+    if (k < 8) begin
+      h = entry[20 * k +: 20];
+      return {{12{h[19]}}, h};
+    end
+    re = entry[160 + 28 * (k - 8) +: 14];
+    im = entry[174 + 28 * (k - 8) +: 14];
+    return {{2{im[13]}}, im, 2'b00, re};
+  endfunction
+
+  function automatic bit table_match(input logic [287:0] entry, input int from, input int to);
+    logic [31:0] mask;
+
+    for (int k = from; k <= to; k++) begin
+      mask = k < 8 ? 32'hFFFF_FFFF : 32'hFFFF_3FFF;
+      if (((chain_rdata[k] ^ table_word(entry, k)) & mask) != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic check_fields(input int first, input int count, input logic [7:0] mask,
+                              input logic [7:0] status);
+    logic [287:0] entry;
+    logic [31:0]  expected;
+    int           fields;
+    int           wrong;
+
+    if (first < 1 || count < 1 || first + count > field_total + 1) begin
+      fail($sformatf("field check names entries %0d to %0d of a table of %0d", first,
+                     first + count - 1, field_total));
+      return;
+    end
+    for (int k = 0; k < SNAP_REGISTERS; k++)
+      set_transfer(k, 1'b0, A_EST_H11 + 12'(4 * k), 32'h0, 32'h0,
+                   {18'h0, 3'd2, 1'b0, 1'b1, 1'b0});
+    run_transfers(SNAP_REGISTERS);
+    field_checks++;
+
+    // At exactly twice the clk period every take falls on clk edges of one parity
+    if (field_checks == 1 && hclk_ns == 2.0 * clk_ns)
+      fail("snapshots against the field table need hclk off twice the clk period");
+
+    for (int k = 0; k < SNAP_REGISTERS; k++) begin
+      if (chain_resp[k]) begin
+        fail($sformatf("snapshot %0d: read of %s got ERROR", field_checks, snap_names[k]));
+        return;
+      end
+    end
+
+    // FIELDS never falls between snapshots of one table
+    if (first != field_first) field_previous = -1;
+    field_first = first;
+    if (chain_rdata[12] >= 32'(count)) begin
+      fail($sformatf("snapshot %0d: FIELDS %0d beyond the %0d fields of the stream",
+                     field_checks, chain_rdata[12], count - 1));
+      return;
+    end
+    fields = int'(chain_rdata[12]);
+    if (fields < field_previous)
+      fail($sformatf("snapshot %0d: FIELDS %0d after %0d", field_checks, fields, field_previous));
+    field_previous = fields;
+    if (fields < field_low) field_low = fields;
+    if (fields > field_high) field_high = fields;
+
+    entry = field_mem[first + fields];
+    wrong = -1;
+    for (int k = 0; k < SNAP_REGISTERS && wrong < 0; k++) begin
+      if (k == 12) continue;
+      if (k == 13) begin
+        expected = {24'h0, status[7:1], entry[272]};
+        if (((chain_rdata[k] ^ expected) & 32'(mask)) != 0) wrong = k;
+      end else if (!table_match(entry, k, k)) begin
+        wrong = k;
+        expected = table_word(entry, k);
+      end
+    end
+    if (wrong < 0) return;
+
+    if (fields + 1 < count && table_match(entry, 0, 7) &&
+        table_match(field_mem[first + fields + 1], 8, 11)) begin
+      field_mixed++;
+      fail($sformatf("snapshot %0d: FIELDS %0d and EST_H of field %0d, but INV_W of field %0d",
+                     field_checks, fields, fields, fields + 1));
+    end else begin
+      fail($sformatf("snapshot %0d: FIELDS %0d, %s 0x%08h, field %0d has 0x%08h",
+                     field_checks, fields, snap_names[wrong], chain_rdata[wrong], fields, expected));
+    end
+  endtask
+
   initial begin : bus_thread
     logic [127:0] word;
     int           pc;
@@ -992,6 +1126,8 @@ module xpic_tb;
         end
 
         B_OUTCOME: outcome(arg);
+
+        B_FIELDS: check_fields(arg, int'(data), mask[7:0], word[7:0]);
 
         B_OTHER: begin
           ahb_hsel   = 1'b0;

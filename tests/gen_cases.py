@@ -28,7 +28,7 @@ S_HEADER, S_BEAT, S_IDLE, S_WAITBUS, S_MARK, S_RSTN, S_WAITRST, S_END = range(8)
 
 # Bus operations
 (B_WRITE, B_READ, B_IDLE, B_MARK, B_WAITSTREAM, B_POLL, B_HRESET, B_RSTN, B_WAITREL,
- B_IRQWAIT, B_OUTCOME, B_OTHER, B_NOSEL, B_SWEEP, B_END) = range(1, 16)
+ B_IRQWAIT, B_OUTCOME, B_OTHER, B_NOSEL, B_SWEEP, B_END, B_FIELDS) = range(1, 17)
 
 # Bus transfer flags
 F_ERROR, F_NOCHECK, F_CHAIN, F_SEQ = 1, 2, 4, 64
@@ -41,6 +41,7 @@ STREAM_DEPTH = 65536
 BUS_DEPTH = 8192
 EXPECT_DEPTH = 65536
 EPOCH_DEPTH = 256
+FIELD_DEPTH = 4096
 
 # Clocks in ps, as the testbench runs them
 CLK_PS = 6250
@@ -94,6 +95,16 @@ def signed(value, bits):
 def inverse_word(re, im):
     # Bits 15:14 are left unchecked, the sign of im fills 31:30
     return (re & 0x3FFF) | (im & 0xFFFF) << 16
+
+
+def field_word(h, w, floor):
+    # One entry of the field table, laid out as the testbench reads it
+    word = int(floor) << 272
+    for e, part in enumerate(w):
+        word |= (part & 0x3FFF) << (160 + 14 * e)
+    for e, part in enumerate(h):
+        word |= (part & 0xFFFFF) << (20 * e)
+    return word
 
 
 def make_config(period, field, first=0, code_log2=2, code_x=1, code_y=2, amplitude=1024,
@@ -238,6 +249,7 @@ class Scenario:
         self.stream = []
         self.bus = []
         self.epochs = []
+        self.field_words = []
         self.tracks = None
         self.beats = 0
         self.stream_marks = 0
@@ -444,6 +456,17 @@ class Scenario:
         self.b_op(B_NOSEL, trans, 0, data, address)
         self.bus_cycles += 2
 
+    def field_table(self, table):
+        first = len(self.field_words) + 1
+        self.field_words += [field_word(h, w, floor) for h, w, floor in table]
+        return first
+
+    def check_fields(self, first, count, status, mask=0xFF):
+        # The snapshot registers against entries first to first + count - 1, by FIELDS.
+        # status gives SNAP_STATUS except FLOOR, which comes from the table.
+        self.b_op(B_FIELDS, first, mask, count, status)
+        self.bus_cycles += 16
+
     def sweep(self, kind, offset_ps, data=1, address=COMMIT):
         self.b_op(B_SWEEP, offset_ps, kind, data, address)
         self.bus_cycles += 20
@@ -556,7 +579,7 @@ class Scenario:
         self.close_epoch()
         self.tracks = None
         watchdog = 3 * (self.stream_cycles + 2 * self.bus_cycles) + 20000
-        flags = int(self.throughput) | int(self.test_mode) << 1
+        flags = int(self.throughput) | int(self.test_mode) << 1 | int(bool(self.field_words)) << 2
         self.stream.insert(0, S_HEADER << 248 | flags << 224 | watchdog << 192)
 
         expect = []
@@ -572,9 +595,15 @@ class Scenario:
         assert len(self.bus) <= BUS_DEPTH, "bus list too long"
         assert len(expect) <= EXPECT_DEPTH, "expected list too long"
         assert len(self.epochs) <= EPOCH_DEPTH, "too many epochs"
+        assert len(self.field_words) < FIELD_DEPTH, "field table too long"
         write_hex(CASES / f"{self.name}_stream.hex", self.stream, 64)
         write_hex(CASES / f"{self.name}_bus.hex", self.bus, 32)
         write_hex(CASES / f"{self.name}_expect.hex", expect, 64)
+        fields = CASES / f"{self.name}_fields.hex"
+        if self.field_words:
+            write_hex(fields, [len(self.field_words)] + self.field_words, 72)
+        else:
+            fields.unlink(missing_ok=True)
         released = sum(len(variants[0]) for variants in self.epochs if variants)
         print(f"{self.name:10s} {len(self.stream) - 1:6d} stream ops {self.beats:6d} beats "
               f"{released:6d} released {len(self.bus):5d} bus ops {len(self.epochs):4d} epochs")
@@ -787,6 +816,55 @@ def snapshot_sweep(scenario, steps=200, step_ps=500, first_ps=0):
         scenario.outcome(3)
         for address, mask in masks.items():
             scenario.read(address, values[address], mask, chain=address != SNAP_STATUS)
+
+
+def field_snapshots(scenario, snapshots=500):
+    # Snapshots at random moments while fields complete every 32 cycles (P = 128). The
+    # moment of each against the field that completes cannot be predicted, so every
+    # snapshot is checked against the field table entry that its FIELDS names. The part
+    # must run with hclk off twice the clk period (12.47 ns), or every snapshot is taken
+    # on clk edges of one parity and may never meet a field's last cycle.
+    rng = random.Random(17)
+    fresh_compute(scenario, rng, 1100)
+    cfg = make_config(128, 8, code_log2=3, code_x=0, code_y=1)
+    scenario.commit(cfg)
+    scenario.idle(24)
+
+    # Waits of 1 to 16 hclk cycles spread the snapshots over the 32-cycle field period.
+    # Input outlasts the bus, which for each snapshot takes the wait, the write, up to
+    # eight polls of SNAP_BUSY and the fourteen reads.
+    waits = [rng.randint(1, 16) for _ in range(snapshots)]
+    bus_hclk = 100 + sum(waits) + snapshots * (2 + 2 * 8 + 15)
+    beats = 2 * bus_hclk + 200
+    channel = rotating([[0.93, 0.12 + 0.06j], [-0.09j, 0.96]], 2000)
+    stream = symbols(cfg, beats, 1024, channel, rng, noise=2.0, superframe=1024)
+
+    # One field a third of the way in has no signal, so its determinant is zero and
+    # FLOOR rises with it
+    period = cfg.period // LANES
+    zero = beats // period // 3
+    for b in range(period * zero, period * zero + cfg.field // LANES):
+        stream[b] = (stream[b][0], [(0, 0, 0, 0)] * LANES, stream[b][2])
+
+    start = scenario.stream_mark()
+    scenario.send(stream)
+    model = scenario.model
+    assert [n for n, field in enumerate(model.fields) if field["below"]] == [zero]
+    table = model.snapshot_table()
+    held = [n for n in range(1, len(table) - 1) if table[n][1] == table[n + 1][1]]
+    assert held == [zero], "a field other than the zero one keeps the inverse before it"
+    status = scenario.status_value() & ~ST_FLOOR
+    assert status == ST_ACTIVE, "SNAP_STATUS other than FLOOR is not ACTIVE alone"
+    first = scenario.field_table(table)
+
+    scenario.wait_stream(start)
+    scenario.bus_idle(100)
+    for wait in waits:
+        scenario.bus_idle(wait)
+        scenario.write(SNAPSHOT, 1)
+        scenario.poll(STATUS, ST_SNAP_BUSY, 0)
+        scenario.check_fields(first, len(table), status)
+    scenario.wait_bus(scenario.bus_mark(), strict=True)
 
 
 # ---------------------------------------------------------------------------
@@ -1011,6 +1089,7 @@ def resets():
     scenario.check_snapshot()
     scenario.resume()
     snapshot_sweep(scenario)
+    field_snapshots(scenario)
     scenario.finish()
 
 

@@ -214,6 +214,37 @@ class Floor(unittest.TestCase):
 
 
 # ---------------------------------------------------------------------------
+# Snapshot table
+# ---------------------------------------------------------------------------
+
+class SnapshotTable(unittest.TestCase):
+
+    def test_entries_by_field_count(self):
+        cfg = pilot_config(32, period=256, first=0)
+        beats = cfg.period // LANES
+        stream = make_stream(cfg, COUPLED, 5 * beats, AMPLITUDE, seed=10)
+
+        # Field 2 carries no signal, and FLOOR is cleared after field 3
+        for b in range(2 * beats, 2 * beats + cfg.field // LANES):
+            stream[b] = (stream[b][0], [(0, 0, 0, 0)] * LANES)
+        block = Xpic()
+        block.commit(cfg)
+        for b, (sosf, lanes) in enumerate(stream):
+            if b == 3 * beats + beats // 2:
+                block.commit(None, clear_mask=1)
+            block.beat(sosf, lanes)
+
+        table = block.snapshot_table()
+        self.assertEqual(len(block.fields), 5)
+        self.assertEqual(table[0], ([0] * 8, IDENTITY, False))
+        self.assertEqual([floor for _, _, floor in table], [False, False, False, True, True, False])
+        self.assertEqual(table[3][1], table[2][1])
+        self.assertEqual(table[3][0], [0] * 8)
+        for n, field in enumerate(block.fields, 1):
+            self.assertEqual(table[n][:2], (field["h"], field["w_eff"]))
+
+
+# ---------------------------------------------------------------------------
 # Ramp and apply
 # ---------------------------------------------------------------------------
 
