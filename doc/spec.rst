@@ -439,6 +439,8 @@ macros, the core less the keep-out is 4,705,052 um2. With core margins of
 11.52 and 11.34 um and the 300 um keep-out, the height H solves
 ``(1.5 H - 23.04)(H - 22.68) = 4,705,052 + 288.48 x 288.66``, so the die is
 2,710.08 x 1,806.84 um (472 rows), with a starting utilization of 61.92%.
+The outline is fixed at these figures (472 rows of 5,598 sites), so an RTL
+change after the freeze moves only the starting utilization.
 The keep-out is the die's south-east corner, 300 x 300 um.
 
 6.3 Regions

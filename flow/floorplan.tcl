@@ -46,9 +46,8 @@ foreach inst [$block getInsts] {
 # Outline
 # ---------------------------------------------------------------------------
 
-# The die is 1.5 times as wide as tall, with the core a whole number of sites
-# and rows inside it. The keep-out takes (k - mx) (k - my) of the core, so the
-# die height H solves (a H - 2 mx) (H - 2 my) = placeable area + that share
+# The outline stays as sized at RTL freeze, so that later RTL changes keep
+# the block's footprint. Only the start utilization follows the new area
 foreach lib [$db getLibs] {
   if {[set site [$lib findSite $site_name]] ne "NULL"} break
 }
@@ -57,18 +56,11 @@ set row_height  [to_um [$site getHeight]]
 
 set mx          [expr {$core_margin_sites * $site_width}]
 set my          [expr {$core_margin_rows * $row_height}]
-set placeable   [expr {($cell_area + $macro_area) / $start_utilization}]
 set keepout_in  [expr {($keepout_size - $mx) * ($keepout_size - $my)}]
-set a           $die_aspect
-set b           [expr {2 * $a * $my + 2 * $mx}]
-set c           [expr {4 * $mx * $my - $placeable - $keepout_in}]
-set height      [expr {($b + sqrt($b ** 2 - 4 * $a * $c)) / (2 * $a)}]
 
-set rows        [expr {round(($height - 2 * $my) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set die_height  [expr {$core_height + 2 * $my}]
-set sites       [expr {round(($a * $die_height - 2 * $mx) / $site_width)}]
-set core_width  [expr {$sites * $site_width}]
+set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $mx}]
 
 set core_lx $mx
@@ -265,7 +257,6 @@ place_edge $ports south [expr {$macro_block_ux + 30}] [expr {$keepout_lx - 30}] 
 set report [open $build/floorplan/floorplan.rpt w]
 puts $report [format "%-28s %12.1f um2" "cells with scan flops" $cell_area]
 puts $report [format "%-28s %12.1f um2" "macros" $macro_area]
-puts $report [format "%-28s %12.1f um2" "core less keep-out target" $placeable]
 puts $report [format "%-28s %7.2f x %7.2f um" "die" $die_width $die_height]
 puts $report [format "%-28s %7.2f x %7.2f um" "core" $core_width $core_height]
 puts $report [format "%-28s %12.4f" "aspect" [expr {$die_width / $die_height}]]

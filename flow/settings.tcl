@@ -40,6 +40,10 @@ set core_margin_sites 24
 set core_margin_rows  3
 set keepout_size      300.0
 
+# Outline of the frozen RTL, 2,710.08 x 1,806.84 um (block specification 6.2)
+set core_rows         472
+set core_sites        5598
+
 # Macro block: two columns of three back-to-back pairs, pins into the channel.
 # The gap between the columns holds no cells and is the block's upright way
 # past the macros below Metal5; at 40 um it overflowed at global route by
