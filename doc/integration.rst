@@ -18,21 +18,14 @@ the AHB-Lite register file. Functions, ports and registers are given in the
 block specification and the interface specification.
 
 The figures measured on a layout in this document come from the layout
-of run 47, built by ``make signoff`` from a clean clone of the RTL of
-commit 5382a6d. Its sign-off verdict was SIGNOFF FAIL on the record check
-alone, because the RTL change moved the count of endpoints under the
-constraints' exceptions from the recorded 6,888 to 4,942, with the kit's
-density rule for TopMetal2, the chip's layer, listed as open. The record
-was renewed on that build (run 47R), and run 48, ``make signoff`` from a
-clean clone of commit 1873e4c, rebuilt the same layout and GDS byte for
-byte with the same figures and a verdict of SIGNOFF OPEN: every check
-passed but that density rule, and ``signoff run --release`` on run 48's
-build (run 49) failed on that rule alone. The clock insertion delays were
-measured on the same layout with ``flow/clock_report.tcl`` (``make
-clock-report``), and the abstract, Liberty views and parasitics described
-are the hand-off views of the same layout (``make handoff``). The block is
-not released. Every measured figure will be replaced by that of the
-release run. The outline,
+of run 51, built from a clean clone of commit e5a85d1 (the RTL of commit
+92b0155), on which ``make signoff`` gave SIGNOFF OPEN: every check passed
+but the kit's density rule for TopMetal2, the chip's layer, which is
+listed as open. The clock insertion delays were measured on the same
+layout with ``flow/clock_report.tcl`` (``make clock-report``), and the
+abstract, Liberty views and parasitics described are the hand-off views of
+the same layout (``make handoff``). The block is not released. Every
+measured figure will be replaced by that of the release run. The outline,
 pins, supply stripes, keep-out, port budgets, reset lengths and scan chains
 are set by the floorplan and grid scripts, the constraints and the
 specifications, and do not change from one run to the next.
@@ -142,17 +135,17 @@ stripes stop at the keep-out's west edge below y = 300 um.
 ---------
 
 The power of one instance on the testbench workload, at the typical corner
-in the functional mode, was measured in sign-off run 47 as given below.
+in the functional mode, was measured in sign-off run 51 as given below.
 Glitch power is not counted.
 
 ===============================  ================
-Figure                           Run 47
+Figure                           Run 51
 ===============================  ================
-Total                            169.7 mW
+Total                            169.3 mW
 SRAMs                            50.9 mW
-Clock network                    23.2 mW
+Clock network                    22.4 mW
 Current from 1.2 V               141 mA
-Two instances                    339.4 mW
+Two instances                    338.5 mW
 ===============================  ================
 
 4.3 IR-drop budget
@@ -161,15 +154,15 @@ Two instances                    339.4 mW
 The block's share of the static IR-drop budget is 2.5% of the supply for
 each net, counted from its TopMetal1 pins to every cell and macro pin
 inside. The drop of the chip's grid up to those pins is not part of it and
-falls to the chip's own share. Sign-off run 47 computed the static drop at
+falls to the chip's own share. Sign-off run 51 computed the static drop at
 the power of section 4.2 with ideal supplies on the 27 pin shapes of
 ``VDD`` and the 28 of ``VSS``, as given below.
 
 =====  ==========  ================================  ==========================
-Net    Limit       Measured, run 47                  Worst at
+Net    Limit       Measured, run 51                  Worst at
 =====  ==========  ================================  ==========================
-VDD    2.5%        0.320% (3.84 mV)                  x 1,028.61, y 862.01 um
-VSS    2.5%        0.386% (4.63 mV)                  x 1,627.16, y 880.95 um
+VDD    2.5%        0.333% (3.99 mV)                  x 19.84, y 529.69 um
+VSS    2.5%        0.433% (5.20 mV)                  x 944.04, y 533.36 um
 =====  ==========  ================================  ==========================
 
 5. Clocks
@@ -194,7 +187,7 @@ hclk   12.5 ns     0.375 ns            0.05 ns             40 ns (25 MHz), 0.375
 
 The insertion delay runs from the clock pin of the block to the clock pin of
 each register or SRAM. It was measured with ``flow/clock_report.tcl`` on the
-layout of run 47, in one session for each corner
+layout of run 51, in one session for each corner
 holding that corner's Liberty files alone, with the final stage's
 parasitics (the nominal extraction scaled by 1.12 at the slow corner and by
 0.88 at the fast corner, unscaled at the typical corner) and the functional
@@ -205,23 +198,23 @@ the derates are 0.95 and 1.05. The SRAM lead is the mean register arrival of
 ``clk`` less the SRAM clock pin's arrival. The figures in ns are given below.
 
 =======  ===========================  ===========================  ===========================  ======================
-Corner   clk registers (14,677)       SRAM clock pins (12)         hclk registers (477)         SRAM lead
+Corner   clk registers (14,789)       SRAM clock pins (12)         hclk registers (477)         SRAM lead
          min, mean, max               min, mean, max               min, mean, max               mean (least to most)
 =======  ===========================  ===========================  ===========================  ======================
-slow     2.990, 3.092, 3.225          2.295, 2.327, 2.357          0.974, 0.995, 1.020          0.765 (0.735 to 0.797)
-typical  1.856, 1.916, 1.991          1.407, 1.426, 1.443          0.612, 0.630, 0.645          0.490 (0.473 to 0.509)
-fast     1.229, 1.266, 1.314          0.927, 0.935, 0.941          0.410, 0.424, 0.432          0.331 (0.325 to 0.339)
+slow     2.828, 2.960, 3.121          2.207, 2.224, 2.239          1.173, 1.191, 1.225          0.737 (0.721 to 0.754)
+typical  1.752, 1.834, 1.923          1.360, 1.369, 1.376          0.733, 0.752, 0.769          0.465 (0.458 to 0.474)
+fast     1.159, 1.213, 1.266          0.898, 0.902, 0.906          0.498, 0.505, 0.522          0.311 (0.307 to 0.315)
 =======  ===========================  ===========================  ===========================  ======================
 
-Sign-off run 47 extracts the layout afresh with its own rules and read the
-mean register arrival of ``clk`` as 3.170, 1.998 and 1.347 ns and that of
-``hclk`` as 1.014, 0.653 and 0.450 ns at the slow, typical and fast corners,
+Sign-off run 51 extracts the layout afresh with its own rules and read the
+mean register arrival of ``clk`` as 3.022, 1.899 and 1.278 ns and that of
+``hclk`` as 1.220, 0.784 and 0.538 ns at the slow, typical and fast corners,
 between 2% and 7% later than the table. The hand-off parasitics are the
 final stage's, so the chip's timing will see the figures of the table.
 
-Run 47 also found the clock pin slew at the typical corner at most 58.7 ps
+Run 51 also found the clock pin slew at the typical corner at most 56.8 ps
 (limit 150 ps), and every register that a port launches or captures within
-0.090 ns of its clock's mean arrival (limit 0.5 ns), on all three corners.
+0.109 ns of its clock's mean arrival (limit 0.5 ns), on all three corners.
 
 5.3 Balancing the chip's tree
 -----------------------------
@@ -232,8 +225,8 @@ is part of the block and leads the registers on purpose (block
 specification, section 6.4), so it is no target for the chip. Note that the
 Liberty views give the block's clock tree paths as the earliest and the
 latest sink, and the earliest is an SRAM clock pin (``min_clock_tree_path``
-of ``clk`` 2.20 ns at the slow corner and the smallest input slew, against
-the latest register's 3.09 ns). A tool that balances to the Liberty's
+of ``clk`` 2.15 ns at the slow corner and the smallest input slew, against
+the latest register's 3.06 ns). A tool that balances to the Liberty's
 minimum, or to the middle of minimum and maximum, clocks the block early
 against its registers.
 
@@ -249,7 +242,7 @@ registers on average to the moment the data settles at the block's pin, and
 an output delay of 2.5 ns leaves the chip 2.5 ns from the block's pin to its
 capturing register, both with the chip's registers clocked at that mean
 arrival. At the slow corner, with the mean of section 5.2, an input must
-settle within 3.092 + 2.8 = 5.892 ns after the ``clk`` edge at the block's
+settle within 2.960 + 2.8 = 5.760 ns after the ``clk`` edge at the block's
 pin. The minimum delays of 0 ns mean that an input must not change before
 the mean arrival, and that the chip's register after an output must have
 its hold time covered by the chip's own path. The budgets are given below.
@@ -303,7 +296,7 @@ is in reset is answered with ERROR.
 
 ``hresetn`` drives the fabric registers directly, so the chip must release
 it from a register on ``hclk`` within the input budget of section 6. Its
-removal slack at the fast corner was +0.106 ns in run 47. With
+removal slack at the fast corner was +0.170 ns in run 51. With
 ``test_mode`` high the compute reset synchronizer is bypassed and both
 reset pins act directly on every register that has a reset.
 
@@ -314,7 +307,7 @@ reset pins act directly on every register that has a reset.
 crossing between them lies inside the block, through two-stage
 synchronizers or on data held still by a handshake, and each is bounded in
 the block's constraints. The crossings are listed below, and sign-off run
-47 passed all 9 items of its crossing check, which judges each of them.
+51 passed all 9 items of its crossing check, which judges each of them.
 
 ====================================  ============  ===============================================
 Crossing                              Kind          Scheme
@@ -362,8 +355,8 @@ Chains       Clock  Flops       Pins
 
 The first and last flop of every chain is clocked without a clock gate, the
 last flop has a reset, and no chain ends on the first stage of a
-synchronizer. Sign-off run 47 met the shift mode's setup by 20.850 ns at
-the slow corner and its hold by 0.093 ns at the fast corner, and the
+synchronizer. Sign-off run 51 met the shift mode's setup by 20.675 ns at
+the slow corner and its hold by 0.097 ns at the fast corner, and the
 project's scan check shifted through all 16 chains of the final netlist.
 
 9.2 Test-mode pins
@@ -467,9 +460,9 @@ below.
   longest extra part did not finish. The GDS carries the block's own fill (datatype 22) inside the
   outline and outside the keep-out: Activ fill clear of every cell and
   macro, and metal fill on Metal1 to TopMetal1, with nothing on
-  TopMetal2. The kit's density rules are run on it and, in run 47, pass
-  on every layer (Activ at 37.6%, 35.0% from the cells alone; Metal2,
-  the closest, at 35.7% against 35%) but TopMetal2,
+  TopMetal2. The kit's density rules are run on it and, in run 51, pass
+  on every layer (Activ at 37.6%, 35.1% from the cells alone; Metal2,
+  the closest, at 35.2% against 35%) but TopMetal2,
   whose global density of 25% the block cannot meet since the layer is
   the chip's. The chip's fill must keep out of the block and its keep-out,
   and the chip's own density rules judge the whole die, TopMetal2 included.
@@ -477,15 +470,15 @@ below.
   keeps a wider distance, layer by layer as the density rules allow, from
   the wires of the clock nets and of the worst path into each endpoint
   with less than 0.6 ns of setup slack at the slow corner (Metal1 to
-  TopMetal1 at 44.9%, 35.7%, 36.2%, 41.8%, 46.2% and 34.1%, as the fill
+  TopMetal1 at 44.8%, 35.2%, 36.0%, 40.7%, 45.2% and 33.8%, as the fill
   script measures them). With every fill box counted as grounded metal,
   which bounds the fill's capacitance from above, the final database's
-  nominal wire capacitance rises by 10.9% and, in the flow's timing, setup
-  at the slow corner goes from +0.153 to +0.047 ns and hold at the fast
-  corner from +0.069 to +0.074 ns, and the mean ``clk`` arrival at the slow
-  corner moves from 3.091 to 3.121 ns (the fill timing check of run 47,
-  run record 47). A fill that keeps only the kit's distances took setup to
-  -0.193 ns on the same layout.
+  nominal wire capacitance rises by 10.2% and, in the flow's timing, setup
+  at the slow corner goes from +0.146 to +0.104 ns and hold at the fast
+  corner from +0.068 to +0.077 ns, and the mean ``clk`` arrival at the slow
+  corner moves from 2.960 to 2.990 ns (the fill timing check of run 51,
+  run record 50). A fill that keeps only the kit's distances took setup to
+  -0.019 ns on the same layout.
 * The static drop of section 4.3 is computed without the fill. On the
   layout of runs 41 to 46, with the fill as grounded metal, the block's
   power rose by 1.5% and the ``VDD`` drop from 0.309% to 0.319% (probe
@@ -499,8 +492,8 @@ below.
   derates, so the chip's own derate must apply to them. The reset inputs'
   arcs are not compared with flat timing.
 * Glitch power is not counted in section 4.2.
-* The sign-off comparison with the RTL rests 3,767 of 48,289 compare points
-  on random runs.
+* The sign-off comparison with the RTL rests the next states of 3,766 of
+  the 15,260 registers on random runs (64 runs of 20,000 cycles).
 
 13. Hand-off views
 ==================
@@ -528,9 +521,10 @@ symbol ports, the AHB-Lite ports and the clock-to-output with flat timing on
 the final database, one corner to a session with its SPEF read. The
 tolerance is 20 ps or 3% of the flat time, whichever is larger, which is
 about one small buffer at the fast corner and keeps a view's error well
-inside the chip's 5% derate. On run 47's layout the largest difference was
-on the setup arcs of ``ahb_haddr`` (9.8 ps or 1.4% slow, 7.9 ps fast, the
-view later than flat timing), and every other group was within 4.6 ps slow
-and 3.9 ps fast. Setup and hold in the views carry the block's
+inside the chip's 5% derate. On run 51's layout the largest difference was
+on the early clock-to-output arcs of ``ahb_hrdata`` (39.9 ps or 1.6% slow,
+14.9 ps fast, the view earlier than flat timing), then on the setup arcs of
+``ahb_haddr`` (11.2 ps slow, 8.5 ps fast, the view later), and every other
+group was within 8.3 ps slow and 6.2 ps fast. Setup and hold in the views carry the block's
 derates but not clock uncertainty, which the chip adds.
 

@@ -92,6 +92,10 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 48   129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        clean clone, OPEN, TM2.c
 49   129,907 (new)       signoff  +0.095     0          +0.093  0         0      2,453,312        --release, FAIL, TM2.c
 47X  129,907 (new)       drc      +0.095     0          +0.093  0         0      2,453,312        drc only, ERROR, killed
+50   130,312 (new)       signoff  +0.106     0          +0.087  0         0      2,460,406        clean clone, FAIL, goals
+51R  130,312 (new)       signoff  +0.168     0          +0.097  0         0      2,477,160        --record, PARTIAL
+51   130,312 (new)       signoff  +0.168     0          +0.097  0         0      2,477,160        clean clone, OPEN, TM2.c
+51X  130,312 (new)       drc      +0.168     0          +0.097  0         0      2,477,160        drc only, ERROR, killed
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -225,5 +229,16 @@ clone of commit 1873e4c, which carries the renewed record and rebuilt run
 build, and run 47X sign-off's ``drc`` with the kit's extra rules on run
 47's GDS, whose longest part was killed for lack of memory
 (``47_rtl_defects_and_new_layout.rst``).
+
+Run 50 is the layout of the RTL of commit 92b0155, which mends the
+snapshot: ``make final views gds`` from a clean clone of that commit, then
+``make signoff`` in the same clone brought to commit c1dfb0d. Its
+floorplan still sized the die from the current area, and it failed on the
+outline goal, the Metal2 density and the record. Run 51 is the layout at
+the outline fixed by commit e5a85d1, from a clean clone of that commit,
+run 51R ``--record`` on its build, run 51 ``make signoff`` in the same
+clone brought to commit 1f6a340, which adds only the record, and run 51X
+sign-off's ``drc`` with the kit's extra rules on run 51's GDS
+(``50_snapshot_copy_and_fixed_outline.rst``).
 The routed picture ``xpic_routed.png`` was made by ``make routed-picture``
-from run 47's final DEF.
+from run 51's final DEF.
