@@ -25,6 +25,8 @@ Runs 50 and 51: the snapshot mend, a fixed outline and the sign-off
   brought to commit 1f6a340 (2,951 s), which changes only the record, and
   ``make routed-picture``, ``make handoff``, ``make check-views``, ``make
   check-views-broken`` and ``make clock-report``.
+* Continuous integration (``.ci/run``) from a clean clone of commit
+  1f6a340 with an empty HOME (section 6).
 * Run 51X: sign-off's ``drc`` with the kit's extra rules and without the
   density rules, from a scratch configuration outside the repository, on
   run 51's GDS (section 7).
@@ -149,8 +151,8 @@ figures (latency 29 to 30 cycles, 640 Msymbol/s) and the fill timing
 check (+0.104 ns setup, +0.077 ns hold), whose broken fill was refused at
 -0.019 ns.
 
-6. Hand-off
-===========
+6. Hand-off and continuous integration
+======================================
 
 ``make handoff`` built every view, ``make check-views`` passed and ``make
 check-views-broken`` saw the check refuse its broken copy. The largest
@@ -162,6 +164,13 @@ and the setup arcs of ``ahb_haddr`` followed (11.2 ps slow, 8.5 ps fast).
 and 1.213 ns at the slow, typical and fast corners, with the SRAM branch
 leading it by 0.737, 0.465 and 0.311 ns. The routed picture was made from
 run 51's final DEF.
+
+``.ci/run`` from a clean clone of commit 1f6a340 with an empty HOME
+passed in 902 s, with the command's lock, design, bench, coverage and
+mutants checks, the unit benches and their two mutants, placement, early
+sign-off, the floorplan and route checks with their broken inputs refused,
+the route (+0.079 ns, no overflow, no violation) and the layout netlist's
+equivalence with the RTL.
 
 7. Run 51X: the extra rules on run 51's GDS
 ===========================================
