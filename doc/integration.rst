@@ -453,11 +453,9 @@ below.
 * Every timing, power and insertion delay figure rests on the kit's SRAM
   Liberty at each corner, among them the clock-to-output of 5.3 ns of the
   6.25 ns period at the slow corner.
-* The kit's extra DRC rules are left out of the sign-off runs. Run alone
-  on run 44's GDS, the layout and fill before run 47 (run 46X), the kit's
-  862 main and extra rules found no marker. On run 47's GDS (run 47X) the
-  main parts and five of the six extra parts found no marker, and the
-  longest extra part did not finish. The GDS carries the block's own fill (datatype 22) inside the
+* The kit's extra DRC rules are left out of the sign-off runs. Run on
+  run 51's GDS (run 51X), the kit's 862 main and extra rules found no
+  marker. The GDS carries the block's own fill (datatype 22) inside the
   outline and outside the keep-out: Activ fill clear of every cell and
   macro, and metal fill on Metal1 to TopMetal1, with nothing on
   TopMetal2. The kit's density rules are run on it and, in run 51, pass

@@ -27,6 +27,8 @@ Runs 50 and 51: the snapshot mend, a fixed outline and the sign-off
   check-views-broken`` and ``make clock-report``.
 * Continuous integration (``.ci/run``) from a clean clone of commit
   1f6a340 with an empty HOME (section 6).
+* Run 52: ``signoff run signoff/xpic.toml --release -j 8`` on run 51's
+  build (section 7).
 * Run 51X: sign-off's ``drc`` with the kit's extra rules and without the
   density rules, from a scratch configuration outside the repository, on
   run 51's GDS (section 7).
@@ -172,8 +174,8 @@ sign-off, the floorplan and route checks with their broken inputs refused,
 the route (+0.079 ns, no overflow, no violation) and the layout netlist's
 equivalence with the RTL.
 
-7. Run 51X: the extra rules on run 51's GDS
-===========================================
+7. Run 51X, the extra rules, and run 52, the release bars
+=========================================================
 
 The first attempt ran with ``-j 8`` beside run 51R and then run 51's
 ``make signoff``. The main parts (front, back, wells) and extra parts 1,
@@ -184,7 +186,20 @@ extra part 3 was stopped with the run::
     Out of memory: Killed process 12880 (klayout.bin) ... oom_score_adj:1000
     Out of memory: Killed process 15992 (klayout.bin) ... oom_score_adj:1000
 
-Extra parts 0, 3 and 5 are therefore unchecked on run 51's GDS.
+The second attempt ran with ``-j 4`` and nothing else beside it but, for
+its last 28 minutes, run 52 (peak memory 35.5 GB of 47). It took 5,350 s
+and passed, with no marker in any part::
+
+    PASS  drc          3 of 3 items passed, 5350 s
+            deck: ran 862 KLayout rules
+            note: density was not checked
+
+Run 52, ``signoff run signoff/xpic.toml --release -j 8`` on run 51's
+build, took 1,654 s and failed on TM2.c alone, since the release bars let
+nothing stay open::
+
+    SIGNOFF FAIL xpic (not signed off): 28 passed; failed: drc;
+    not applicable: lock, frozen, rebuilt, levels, faults
 
 8. Not done or unchecked
 ========================

@@ -95,7 +95,8 @@ Run  RTL cells           Stage    WNS clk    TNS clk    Hold    Overflow  DRC   
 50   130,312 (new)       signoff  +0.106     0          +0.087  0         0      2,460,406        clean clone, FAIL, goals
 51R  130,312 (new)       signoff  +0.168     0          +0.097  0         0      2,477,160        --record, PARTIAL
 51   130,312 (new)       signoff  +0.168     0          +0.097  0         0      2,477,160        clean clone, OPEN, TM2.c
-51X  130,312 (new)       drc      +0.168     0          +0.097  0         0      2,477,160        drc only, ERROR, killed
+52   130,312 (new)       signoff  +0.168     0          +0.097  0         0      2,477,160        --release, FAIL, TM2.c
+51X  130,312 (new)       drc      +0.168     0          +0.097  0         0      2,477,160        drc only, PASS
 ===  ==================  =======  =========  =========  ======  ========  =====  ===============  ==============
 
 Run 01 is recorded in ``01_first_placement.rst``, runs 02 and 03 (the read
@@ -237,8 +238,9 @@ floorplan still sized the die from the current area, and it failed on the
 outline goal, the Metal2 density and the record. Run 51 is the layout at
 the outline fixed by commit e5a85d1, from a clean clone of that commit,
 run 51R ``--record`` on its build, run 51 ``make signoff`` in the same
-clone brought to commit 1f6a340, which adds only the record, and run 51X
-sign-off's ``drc`` with the kit's extra rules on run 51's GDS
+clone brought to commit 1f6a340, which adds only the record, run 52
+``--release`` on run 51's build, and run 51X sign-off's ``drc`` with the
+kit's extra rules on run 51's GDS
 (``50_snapshot_copy_and_fixed_outline.rst``).
 The routed picture ``xpic_routed.png`` was made by ``make routed-picture``
 from run 51's final DEF.

@@ -16,9 +16,9 @@ gds   = "build/xpic/final/xpic.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# The kit's extra DRC rules take 2.6 h on this layout (run 40Y, on its own,
-# no marker), so the whole run leaves them out, as a release of a block
-# over 10,000 cells does.
+# The kit's extra DRC rules take 1.5 h on this layout with four parts at a
+# time (run 51X, no marker), so the whole run leaves them out, as a release
+# of a block over 10,000 cells does.
 [decks]
 extra_rules = false
 density     = true   # the block's GDS carries its own metal fill, since chip fill stays out of it
