@@ -477,11 +477,12 @@ below.
   corner moves from 2.960 to 2.990 ns (the fill timing check of run 51,
   run record 50). A fill that keeps only the kit's distances took setup to
   -0.019 ns on the same layout.
-* The static drop of section 4.3 is computed without the fill. On the
-  layout of runs 41 to 46, with the fill as grounded metal, the block's
-  power rose by 1.5% and the ``VDD`` drop from 0.309% to 0.319% (probe
-  46I, run record 46); the drop with the fill was not measured on the
-  current layout. The fill joins nothing of the grid.
+* The static drop of section 4.3 is computed without the fill. On run
+  51's layout, with the fill as grounded metal, the block's power rose by
+  1.6% and the ``VDD`` drop from 0.333% to 0.339% (probe 51F, run record
+  50). The grid solver gave no verdict on ``VSS`` there, since each fill
+  tile is then an island of that net, so the ``VSS`` drop with the fill
+  was not measured. The fill joins nothing of the grid.
 * The Liberty views are for the slow and fast corners only. They are
   written without the ports' driving cells, and they leave out path
   exceptions given with ``-through`` or ``-to``, so they can be tighter

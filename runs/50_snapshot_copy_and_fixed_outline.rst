@@ -29,6 +29,8 @@ Runs 50 and 51: the snapshot mend, a fixed outline and the sign-off
   1f6a340 with an empty HOME (section 6).
 * Run 52: ``signoff run signoff/xpic.toml --release -j 8`` on run 51's
   build (section 7).
+* Probe 51F: sign-off's ``parasitics``, ``power`` and ``ir`` on a copy of
+  run 51's final DEF with the fill as ``VSS`` shapes (section 8).
 * Run 51X: sign-off's ``drc`` with the kit's extra rules and without the
   density rules, from a scratch configuration outside the repository, on
   run 51's GDS (section 7).
@@ -201,10 +203,34 @@ nothing stay open::
     SIGNOFF FAIL xpic (not signed off): 28 passed; failed: drc;
     not applicable: lock, frozen, rebuilt, levels, faults
 
-8. Not done or unchecked
+8. Probe 51F: the static drop with the fill
+===========================================
+
+The fill timing script wrote a copy of run 51's final DEF with every fill
+box as a ``VSS`` shape (the fill timing check's grounded metal), and
+sign-off's ``parasitics``, ``power`` and ``ir`` ran on it from a scratch
+configuration outside the repository (701 s). As in probe 46I, the grid
+solver stopped on ``VSS`` (``map::at`` in its log), since each fill tile is
+then an island of that net::
+
+    ERROR ir           1 of 2 items passed, 698 s
+            error drop/VSS: check_power_grid gave no verdict on VSS
+
+=====  ================  =====================  =====================
+Run    Power             VDD drop               VSS drop
+=====  ================  =====================  =====================
+51     169.25 mW         0.3328% (3.99 mV)      0.4332% (5.20 mV)
+51F    171.87 mW         0.3385% (4.06 mV)      no verdict
+=====  ================  =====================  =====================
+
+The fill's capacitance raised the power by 1.6% and the ``VDD`` drop by
+1.7%, at the same register as without it. Scaled alike, the ``VSS`` drop
+would be about 0.44%, against the limit of 2.5%, but it was not measured.
+
+9. Not done or unchecked
 ========================
 
-* The static drop with the fill was not measured on run 51's layout.
+* The ``VSS`` drop with the fill (section 8).
 * The held-beat figures of block specification 3.3 beside the 40-cycle
   deadline come from scratch simulations, not from the testbench.
 * The new testbench part finds a mixed snapshot only when the snapshot

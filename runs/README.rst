@@ -239,8 +239,10 @@ outline goal, the Metal2 density and the record. Run 51 is the layout at
 the outline fixed by commit e5a85d1, from a clean clone of that commit,
 run 51R ``--record`` on its build, run 51 ``make signoff`` in the same
 clone brought to commit 1f6a340, which adds only the record, run 52
-``--release`` on run 51's build, and run 51X sign-off's ``drc`` with the
-kit's extra rules on run 51's GDS
+``--release`` on run 51's build, run 51X sign-off's ``drc`` with the
+kit's extra rules on run 51's GDS, and probe 51F sign-off's
+``parasitics``, ``power`` and ``ir`` on a copy of run 51's final DEF with
+the fill as ``VSS`` shapes (no verdict on ``VSS``, so not in the table)
 (``50_snapshot_copy_and_fixed_outline.rst``).
 The routed picture ``xpic_routed.png`` was made by ``make routed-picture``
 from run 51's final DEF.
