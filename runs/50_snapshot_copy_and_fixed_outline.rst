@@ -35,7 +35,8 @@ Runs 50 and 51: the snapshot mend, a fixed outline and the sign-off
   density rules, from a scratch configuration outside the repository, on
   run 51's GDS (section 7).
 
-All of it ran under signoff 1.6d, with six layout threads and ``-j 8``.
+All of it ran under signoff 1.6d, with six layout threads and ``-j 8``
+unless given otherwise.
 
 2. The defect and its test
 ==========================
@@ -47,9 +48,9 @@ registers took the inverse straight from the inversion, so a take in the
 done cycle paired field n+1's inverse with field n's ``EST_H`` and
 ``FIELDS``. Commit 92b0155 adds a 112-bit copy of the inverse that loads at
 the same edge as the count, on the estimate copy's gated clock, and resets
-to the identity as the inversion does. Every snapshot holding register now
-takes a register that changes at that one edge (``FLOOR`` already loaded
-with the count).
+to the identity as the inversion does. ``EST_H``, ``INV_W``, ``FIELDS``
+and the ``FLOOR`` bit of a snapshot now come from registers that all load
+at that one edge (``FLOOR`` already did).
 
 The ``resets`` run gained a part, ``field_snapshots``, in which fields
 complete every 32 ``clk`` cycles under continuous input while the bus
@@ -99,9 +100,10 @@ Sign-off hold, fast                 +0.093 ns       +0.087 ns       +0.097 ns
 ==================================  ==============  ==============  ==============
 
 Both layouts ended global routing with no overflow and detailed routing
-with no violation or antenna. The worst path of run 51's final stage runs
-inside the inversion (``u_matinv.m`` to ``u_matinv.adj_dn_im``), as in
-run 50.
+with no violation or antenna. The worst path of run 51's final stage is
+the loop of the h21 correlation accumulator (``u_corr_h21.acc_re[16]`` to
+``acc_re[20]``, the loop check's worst too), while in run 50 it ran inside
+the inversion (``u_matinv.m`` to ``u_matinv.adj_dn_im``).
 
 4. Sign-off of run 51
 =====================
@@ -188,8 +190,9 @@ extra part 3 was stopped with the run::
     Out of memory: Killed process 12880 (klayout.bin) ... oom_score_adj:1000
     Out of memory: Killed process 15992 (klayout.bin) ... oom_score_adj:1000
 
-The second attempt ran with ``-j 4`` and nothing else beside it but, for
-its last 28 minutes, run 52 (peak memory 35.5 GB of 47). It took 5,350 s
+The second attempt ran with ``-j 4``, with continuous integration beside
+its first 15 minutes and run 52 beside its last 14 (peak memory 35.5 GB of
+47). It took 5,350 s
 and passed, with no marker in any part::
 
     PASS  drc          3 of 3 items passed, 5350 s
