@@ -340,7 +340,7 @@ between the two clocks removes the bounds of the crossings.
 9.1 Scan chains
 ---------------
 
-The block holds 16 full-scan chains of 15,154 flops in all, stitched by
+The block holds 16 full-scan chains of 15,266 flops in all, stitched by
 location after placement. Chains 0 to 14 hold the ``clk`` registers and
 chain 15 the ``hclk`` registers. They shift at 25 MHz on both clocks, and
 the shift mode's constraints declare the two clocks at 40 ns with one
@@ -349,7 +349,7 @@ waveform, so one test clock may drive both. The chains are listed below.
 ===========  =====  ==========  ============================
 Chains       Clock  Flops       Pins
 ===========  =====  ==========  ============================
-0 to 14      clk    978 or 979  ``scan_in[k]``, ``scan_out[k]``
+0 to 14      clk    985 or 986  ``scan_in[k]``, ``scan_out[k]``
 15           hclk   477         ``scan_in[15]``, ``scan_out[15]``
 ===========  =====  ==========  ============================
 
